@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and
+who worked concrete cases through it. A second reading of the plan added R14 to R16. Each finding
+below was shown by a failing case. The fix is now in the specification, and the last column names the
+bench run or flow run that covers it. Bench runs are the ``+test=`` runs of ``tb/pnc_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A long-prefix symbol (1,608 samples) among ``k+1`` to ``k+3`` moved the centres, the slope
+       divisor and the estimator deadline, and the plan used 1,096 for all three
+     - serious
+     - ``s_axis_tuser[1]`` marks the long prefix, the marks travel in the buffer word, the centre
+       lies at prefix + 512 - A, the slope uses 1/1,096 or 1/1,608 by the next symbol's length, and
+       the specification states the estimator latency for each case
+     - bench run ``long_prefix``
+   * - R2
+     - Change 1 needs the quality bits of the two symbols that a slope spans, which were already
+       overwritten when the slope was formed
+     - serious
+     - each forward-state word stores its measurement's quality bit, and each lane registers the two
+       bits beside its slope load (``SLOPE_QUALITY``)
+     - bench runs ``measurements`` and ``history`` (stored bits and ``SLOPE_QUALITY``); the change-1
+       equivalence proof and respin bench run are not built yet
+   * - R3
+     - A status bit set on "next phase not ready" fires in normal operation whenever a measurement
+       is still on its way
+     - serious
+     - change 2 taps each lane's hold net (a centre reached with its entry missing), which is a net
+       of its own in the base
+     - base: the hold net is kept in synthesis; the change-2 bench run is not built yet
+   * - R4
+     - A synchronous reset gave no clock edge to registers behind a closed clock gate
+     - serious
+     - every gate's enable is its function enable OR the domain's synchronized reset
+     - bench run ``reset_both`` from a random state; the sign-off gate-level runs from random starts
+   * - R5
+     - A window-advance write inside a symbol skipped or doubled that symbol's centre
+     - serious
+     - the lanes read the window advance and the ingest reads ``TAG_OFFSET`` through shadows loaded
+       at a symbol start; an AXI reset leaves configuration alone
+     - bench run ``config``
+   * - R6
+     - A history read waiting across a reset never answered, or answered a later read with stale
+       data
+     - serious
+     - either reset drops a waiting read, a core reset answers it with SLVERR, and a response with no
+       read outstanding is discarded
+     - bench run ``reset_transfer``
+   * - R7
+     - Points inside the macro row lay up to 42 um from any standard-cell row, beyond the 20 um spare
+       reach
+     - serious
+     - a spare column about 2 um wide at each seam between pairs and at both row ends
+     - the floorplan check script over the placed database
+   * - R8
+     - At 6,000 um2 of cells the 52% core was too narrow for the macro row with wide channels
+     - serious
+     - the specification states the row width (324 um at 12 um channels) and the least cell area
+       (4,590 um2), checked at the first synthesis
+     - the first synthesis's area record in runs/
+   * - R9
+     - Tagging by "arrives during the next symbol" left the FFT and estimator about 77 cycles
+     - serious
+     - tagging is offset by the ``TAG_OFFSET`` register, 0 to 1,023 samples
+     - bench runs ``workload`` (offset 256) and ``config``
+   * - R10
+     - At 100% valid input a read at residue 11 delivered the word one cycle after its first sample
+       was due
+     - minor
+     - the read is issued two beats ahead, at write-pointer residue 6, into a read word register
+       that the serializer takes whole
+     - bench run ``full_valid``
+   * - R11
+     - Spare groups of 1 um2 gave only 0.8% of cell area, and the kit has no 2-to-1 mux
+     - minor
+     - about 75 groups of about 1.6 um2, with AO22 in place of the mux
+     - the spare-cell stage's area figure
+   * - R12
+     - A change-2 flop on an ``aclk`` leaf misses one-cycle ``clk`` events
+     - minor
+     - each spare group's flop sits on a ``clk`` leaf in a ``clk`` chain, and a set wins over a clear
+     - the floorplan check script (spare flop clocks); the change-2 bench run is not built yet
+   * - R13
+     - The core centre, planned as the clock root, lies inside a buffer macro
+     - minor
+     - the root sits in the north band above the middle pin channel
+     - clock tree stage, not built yet
+   * - R14
+     - With the window advance at 0 and ``TAG_OFFSET`` at 600, a missing measurement of ``k+3`` was
+       noticed only at its window close (sample 6,080 from the start of ``k``), after output centre
+       ``k`` (6,064), so the lane held a stale slope for a whole symbol
+     - serious
+     - a deadline at position ``c(k) - 200`` of output symbol ``k`` processes symbol ``k+3`` with
+       predictions, and later measurements are dropped as late
+     - bench run ``measurements``
+   * - R15
+     - All four measurements of a symbol arriving in consecutive cycles while the smoother owned the
+       single-port history macro overwrote each other in the capture register
+     - serious
+     - the ingest has the first claim on the macro and writes each arrival at once, and the smoother
+       stalls for it within its 160-cycle budget
+     - bench run ``measurements``
+   * - R16
+     - With a 300-sample estimator latency, entry ``k`` arrived before centre ``k-1`` had used its own
+       entry and replaced it, so every symbol was rotated with the next symbol's phase
+     - serious
+     - each lane keeps two entries chosen by bit 0 of the symbol number and loads at centre ``k`` only
+       the entry that carries ``k``
+     - bench runs ``full_valid`` and ``long_prefix`` (short estimator latency)

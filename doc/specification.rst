@@ -1,0 +1,546 @@
+Pinnerel-PNC specification
+==========================
+
+The block removes the common phase error of four receive subarrays from their time-domain samples
+before the FFT. Samples arrive on the west edge, one complex 10-bit sample per subarray per core
+cycle with 92.5% of cycles valid. Each subarray's samples are held for exactly five nominal OFDM
+symbols (5,480 samples) in a pair of SRAMs. While they wait, the PTRS estimator returns one phase
+measurement per symbol and subarray on the east edge. A fixed-lag smoother shared by the four
+subarrays turns the measurements into smoothed phases at the symbol centres. Each lane interpolates a
+phase for every sample, looks up cos and sin in its quarter-wave table and rotates the delayed sample
+by one complex multiply, rounded once to 12-bit I/Q. The results leave on the east edge towards the
+FFTs. Two register stages carry the transmit precoder's 384-bit bus from the north edge to the south
+edge, across the sample flow.
+
+The ports and registers are specified in the interface description. This document gives the
+function, the arithmetic, the clocking and the floorplan that the implementation follows.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Core clock ``clk``
+     - 1.0625 GHz, period 941.18 ps
+   * - AXI4-Lite clock ``aclk``
+     - 531.25 MHz, period 1,882.36 ps, ``clk`` divided by two at the chip top, rising edges aligned
+   * - Scan shift clock
+     - 100 MHz on both clock ports
+   * - Sample rate
+     - 983.04 Msps per subarray, 92.52% of core cycles, 1,184.6 cycles per nominal symbol
+   * - Symbol
+     - 1,096 samples (72 of cyclic prefix, then 1,024), or 1,608 with the long prefix of 584
+       samples that starts each half subframe
+   * - Buffer
+     - 512 words of 12 samples (6,144 samples) per subarray, in two 256x256 macros
+   * - Delay
+     - 5,480 samples plus D cycles, D fixed and at most 24
+   * - ``TABLE_DEPTH``
+     - quarter-wave entries per table: 128, 256 or 512 (256 planned)
+   * - History
+     - one 128x64 macro: 16 symbols x 4 subarrays x 2 words
+
+Symbols are numbered from 0 at the first symbol start accepted after a core reset. Sample indices
+count accepted input beats from 0 at that same beat. ``S(j)`` is the index of the first sample of
+input symbol ``j`` and ``P(j)`` its prefix length, 584 when the symbol has the long prefix and 72
+otherwise.
+
+Sample stream
+-------------
+
+Input framing
+~~~~~~~~~~~~~
+
+A beat is a cycle with ``s_axis_tvalid`` high. Beats with ``s_axis_tvalid`` low carry nothing and
+are ignored. ``s_axis_tuser[0]`` marks the first sample of a symbol (the first prefix sample) and
+``s_axis_tuser[1]``, valid only together with ``s_axis_tuser[0]``, marks a symbol with the long
+prefix. After a core reset the block drops every beat until the first beat that has
+``s_axis_tuser[0]`` set. That beat is sample 0 of symbol 0, and from then on every beat is accepted.
+
+The block follows the start marks as given. It does not check symbol lengths, so the source must
+mark starts exactly 1,096 or 1,608 samples apart. Note that the tagging window and the centre of a
+symbol assume those lengths.
+
+Delay
+~~~~~
+
+Input sample ``m`` leaves the block exactly D cycles after the beat that carries input sample
+``m + 5480``. The output therefore repeats the input's valid pattern D cycles later, and the first
+output beat, sample 0, follows the beat of input sample 5,480. ``m_axis_tvalid`` is low until then and
+low while the core is in reset. ``m_axis_tuser`` carries the start and long-prefix marks of the
+output sample. The output has no back-pressure.
+
+The latency from a sample's input to its output is five nominal symbol periods plus D cycles when the
+input runs at the nominal rate, because the delay counts samples. D is the same for every sample and
+every lane, and the testbench's workload run measures it.
+
+Buffer schedule
+~~~~~~~~~~~~~~~
+
+Each lane gathers 12 samples into one 256-bit word. Input sample ``n`` belongs to word
+``(n div 12) mod 512`` and slot ``n mod 12``. Words 0 to 255 lie in the low macro of the lane and
+words 256 to 511 in the high macro. The four lanes are sample-aligned, so one word address serves all
+eight buffer macros.
+
+.. list-table:: Buffer word
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - ``20i+9 : 20i``
+     - I of slot ``i`` (0 to 11)
+   * - ``20i+19 : 20i+10``
+     - Q of slot ``i``
+   * - ``240+i``
+     - slot ``i`` starts a symbol
+   * - 252
+     - the symbol that starts in this word has the long prefix
+   * - 255 : 253
+     - zero
+
+A word is written in the beat of the first sample of the next word, that is the beat of sample
+``n`` with ``n mod 12 = 0``, and it holds the 12 samples before it. The word that holds output samples
+``12r`` to ``12r+11`` is read in the beat of input sample ``n = 12r + 5478``, two beats before the
+first of its samples is due at the read side. Since 5,478 mod 12 = 6, writes happen at beats with
+``n mod 12 = 0`` and reads at beats with ``n mod 12 = 6``, so a single-port macro never sees two
+accesses in one cycle, whatever the valid pattern. A word is read 5,466 samples after it is written
+and overwritten 6,144 samples after, so every read finds the data it expects.
+
+The macro's data appears in the cycle after its address. It is captured in the read word register,
+and the serializer takes the whole word when the word's first sample is due. This two-register
+scheme keeps the schedule fixed for any gap between beats.
+
+Tracking
+--------
+
+Measurements
+~~~~~~~~~~~~
+
+A PTRS measurement is one cycle with ``ptrs_valid`` high. It carries the phase of the subarray's
+common phase error in turns (``ptrs_phase``, two's complement, LSB 2^-16 turn), a quality bit and the
+subarray index. It has no symbol number, so the block tags it by its arrival time.
+
+The tag boundary ``b(j)`` is the beat of input sample ``S(j+1) + TAG_OFFSET``, where ``TAG_OFFSET``
+is the value loaded into its shadow at the beat of ``S(j+1)``. A measurement that arrives after
+``b(j)`` and up to ``b(j+1)`` belongs to symbol ``j``. A measurement that arrives within two cycles of
+a boundary may be tagged with either symbol. ``TAG_OFFSET`` is set to the estimator's shortest
+latency after the end of a symbol, from 0 to 1,023 samples.
+
+A measurement is dropped and counted in ``LATE_COUNT`` when it arrives before ``b(0)`` or when its
+symbol has already been processed. A second measurement for the same symbol and subarray is dropped
+and counted in ``DUPLICATE_COUNT``. Every accepted measurement with its quality bit low is counted in
+``LOW_QUALITY_COUNT``, and in this revision it is used like any other.
+
+Accepted measurements are written to the history macro at once. The ingest has the first claim on
+the macro, so each arrival takes one write cycle and none can be lost, even with all four subarrays
+arriving in consecutive cycles.
+
+Processing order
+~~~~~~~~~~~~~~~~
+
+Symbols are processed strictly in order. The next symbol ``p`` is processed at the earliest of:
+
+1. the measurements of all four subarrays for ``p`` are accepted;
+2. its window closes at ``b(p+1)``;
+3. its deadline: the read side reaches position ``c(p-3) - 200`` of output symbol ``p-3`` (for
+   ``p`` at least 3), where ``c`` is the centre position defined below.
+
+On the deadline of output symbol ``k``, every symbol up to ``k+3`` that has not yet been processed is
+processed in turn. A symbol is closed when it starts processing, and measurements that arrive for it
+later are late. Each subarray without a measurement is run as a prediction and counted in
+``MISSING_COUNT``.
+
+The smoother finishes all four subarrays of one symbol within 160 cycles of its start, stalls for the
+ingest included. The deadline therefore delivers every centre's phase and slope before the centre is
+read, even at 100% valid input, and a missing measurement is replaced by its prediction instead of
+holding a stale slope.
+
+For the measurement of symbol ``k+3`` to be used by output centre ``k``, it must arrive before the
+deadline. With the estimator latency E counted in samples after the end of the symbol and the window
+advance A, that holds when E is at most 1,480 - A samples, or 968 - A samples when a long-prefix
+symbol lies among ``k+1`` to ``k+3``. ``TAG_OFFSET`` must not exceed E.
+
+Forward filter
+~~~~~~~~~~~~~~
+
+Phases are 24-bit two's complement words in turns (LSB 2^-24 turn), so wrapping is free. The rate
+``w`` is in turns per symbol with the same LSB. Each subarray has a forward state ``(t, w)``, which a
+steady-state alpha-beta filter updates once per symbol:
+
+::
+
+   z    = ptrs_phase * 2^8
+   tp   = t + w
+   e    = z - tp                            (24-bit wrap)
+   t'   = tp + rnd(e, 2)                    (alpha = 1/4)
+   w'   = w  + rnd(e, 5)                    (beta = 1/32)
+
+   rnd(x, s) = floor((x + 2^(s-1)) / 2^s)
+
+Without a measurement, ``t' = tp`` and ``w' = w``. A subarray's state is uninitialised after reset.
+Its first measurement sets ``t = z`` and ``w = 0`` directly. Until then a prediction leaves the state
+at zero.
+
+The gains are the steady-state Kalman gains of a phase random walk plus a rate random walk, the usual
+model of oscillator phase noise. With the measurement noise as unit, the process noise is
+``Q = diag(5/480, 1/768)`` and the prior covariance is ``[[1/3, 1/24], [1/24, 3/256]]``, which gives
+exactly alpha = 1/4 and beta = 1/32. The loop matrix ``[[3/4, 3/4], [-1/32, 31/32]]`` has its poles
+at radius 0.866.
+
+Each forward state is stored in the history macro with the measurement's quality bit (1 for a
+prediction) and whether a measurement was used.
+
+Backward pass and slope
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The smoothed phase of symbol ``k`` uses the forward states ``x0``, ``x1`` and ``x2`` of ``k``,
+``k+1`` and ``k+2``, with the fixed steady-state smoother gain ``G`` in Q12:
+
+::
+
+   G    = [[3763, -2458], [102, 3277]] / 4096
+   d1t  = x2.t - x1.t - x1.w               d1w = x2.w - x1.w
+   s1t  = x1.t + rnd(G11*d1t + G12*d1w, 12)
+   s1w  = x1.w + rnd(G21*d1t + G22*d1w, 12)
+   d0t  = s1t - x0.t - x0.w                d0w = s1w - x0.w
+   PHI(k) = x0.t + rnd(G11*d0t + G12*d0w, 12)
+
+All differences wrap to 24-bit two's complement before they are multiplied. The exact gain is
+``[[0.91875, -0.6], [0.025, 0.8]]``, and the quantised ``G`` defines the filter that the block
+implements.
+
+The processing of symbol ``j`` updates the forward state of ``j``, forms ``PHI(j-2)`` (for ``j`` at
+least 2), and then the slope of centre ``k = j-3`` (for ``j`` at least 3):
+
+::
+
+   dphi     = PHI(k+1) - PHI(k)             (24-bit wrap)
+   slope(k) = sat16(rnd(dphi * R, 24))      R = 15308 (2^24/1096) or 10434 (2^24/1608)
+
+``R`` follows the length of symbol ``k+1``, which is the distance between the centres of ``k`` and
+``k+1``. ``sat16`` limits to 16-bit two's complement, and the slope's LSB is 2^-24 turn per sample.
+The smoother then sends the lane of that subarray an entry with the symbol number ``k mod 16``, the
+phase ``PHI(k)``, ``slope(k)`` and the quality bits of symbols ``k`` and ``k+1``.
+
+Word lengths
+~~~~~~~~~~~~
+
+The word lengths follow the worst-case error analysis of "Towards Arithmetic-Centered Filter
+Design" (section II, the error model of its Fig. 4 and the worst-case peak gain) and of the slides
+"Hardware LTI filters computing just right" (the worst-case peak gain definition). Each ``rnd`` adds
+an error of at most half an LSB. The two forward roundings are fed back through the loop matrix, and
+the worst-case peak gain from them to ``PHI`` through the forward loop and the backward combination is
+5.04 and 17.57. The two backward roundings reach ``PHI`` through the first row of ``G``
+(0.919 + 0.600), and the last rounding reaches it directly. The bound is therefore
+
+::
+
+   |PHI error| <= (5.04 + 17.57 + 0.919 + 0.600 + 1) * 2^-25 turn = 25.13 * 2^-25 turn = 2^-20.35 turn
+
+The measurement's own resolution is 2^-16 turn. A bound of half its LSB (2^-17 turn) needs an LSB of
+2^-21, and the block uses 2^-24 so that the smoother's words equal the phase accumulator's with no
+conversion, leaving 3.35 bits of margin. The reference model recomputes these gains from the
+impulse responses and prints them.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Each lane counts the position ``q`` of its output samples from 0 at each symbol start. The centre of
+output symbol ``k`` lies at ``c(k) = P(k) + 512 - A``, where ``A`` is the window advance (0 to 72)
+loaded into the lane's shadow at the symbol's first sample. Adjacent centres are therefore 1,024 plus
+the next symbol's prefix apart.
+
+Each lane keeps two entries from the smoother, chosen by bit 0 of the symbol number, since at most
+the entries of two consecutive centres are waiting. A new entry replaces an older one with the same
+bit 0. At every output beat the lane updates its 24-bit phase accumulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Accumulator
+     - Slope
+   * - centre of ``k``, entry ``k`` present
+     - ``PHI(k)``
+     - ``slope(k)``, and the entry is freed
+   * - centre of ``k``, entry missing (hold)
+     - accumulator + slope
+     - unchanged
+   * - any other
+     - accumulator + slope
+     - unchanged
+
+The beat uses the accumulator's new value. After reset the accumulator and the slope are zero, so
+the samples of output symbol 0 ahead of its centre are rotated by a phase of zero. The hold condition
+(a centre with its entry missing) is a net of its own in every lane. With the deadline above it does
+not occur in normal operation.
+
+The lane also registers the two quality bits of its last loaded entry, which the ``SLOPE_QUALITY``
+register reports. The read side of lane 0 signals the deadline of each output symbol at position
+``c(k) - 200``.
+
+Rotation
+~~~~~~~~
+
+The top two accumulator bits are the quadrant ``u``, and the next log2(``TABLE_DEPTH``) bits are the
+index ``i``. The table of each lane stores 12-bit unsigned magnitudes at the middle of each step,
+
+::
+
+   C[i] = floor(4095 * cos(2 pi (i + 0.5) / (4 * TABLE_DEPTH)) + 0.5)
+   S[i] = floor(4095 * sin(2 pi (i + 0.5) / (4 * TABLE_DEPTH)) + 0.5)
+
+and the quadrant sets signs and swaps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``u``
+     - cos value ``c``
+     - sin value ``s``
+   * - 0
+     - ``C[i]``
+     - ``S[i]``
+   * - 1
+     - ``-S[i]``
+     - ``C[i]``
+   * - 2
+     - ``-C[i]``
+     - ``-S[i]``
+   * - 3
+     - ``S[i]``
+     - ``-C[i]``
+
+The derotator multiplies the sample by ``exp(-j 2 pi phase)``. It forms the four products exactly,
+adds them exactly and rounds once:
+
+::
+
+   I_out = rnd(I * c + Q * s, 11)
+   Q_out = rnd(Q * c - I * s, 11)
+
+The output is 12-bit two's complement with one fraction bit, so its LSB is half an input LSB. A
+10-bit input has a magnitude of at most 724.1 input LSB, and the result stays below 1,449 output
+LSB, so it never overflows.
+
+Error budget of the output
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst-case error of one output component against an exact rotation by the accumulator's phase,
+in output LSB, for a full-scale input (724.1 input LSB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - 128 entries
+     - 256 entries
+     - 512 entries
+   * - Phase step of the table (half a step, midpoint entries)
+     - 8.89
+     - 4.44
+     - 2.22
+   * - Rounding of the table entries (1/2 in 4095)
+     - 0.25
+     - 0.25
+     - 0.25
+   * - Table scale 4095/4096
+     - 0.35
+     - 0.35
+     - 0.35
+   * - Smoother rounding and slope accumulation over 1,608 samples
+     - 0.44
+     - 0.44
+     - 0.44
+   * - Output rounding
+     - 0.50
+     - 0.50
+     - 0.50
+   * - Total
+     - 10.43
+     - 5.99
+     - 3.77
+
+The table step dominates, which is why the table depth sets the size of the block. The reference
+model prints this table for the configured depth.
+
+Pipeline
+--------
+
+The lanes are pipelined for the 941.18 ps core clock. The per-lane phase accumulator is a one-cycle
+loop of a 24-bit add and a load select. It drives only itself and a copy register, and the copy
+feeds the table. The table and the multiply take two cycles each. Lanes whose channel is far from
+the west or east edge get pipeline registers on the way, and every lane gets the same depth, so D is
+the same for all four lanes. The implementation's D is measured by the testbench's workload run.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` and ``aclk`` are both ports and are timed as synchronous clocks. The ``aclk`` domain holds
+only the AXI4-Lite protocol logic and its holding registers. Configuration, status, counters and the
+history read path live in the ``clk`` domain. Requests cross from ``aclk`` to ``clk`` and responses
+back by toggle handshakes on timed paths. The datapath reads the window advance and ``TAG_OFFSET``
+through shadow registers that load at a symbol boundary, so a write never takes effect inside a
+symbol.
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each is asserted
+asynchronously and released through a two-stage synchronizer of asynchronous-clear flops in its own
+domain. Every other register uses the synchronized reset synchronously, because the kit's scan flops
+have no asynchronous reset. Every clock gate's enable is its function enable OR its domain's
+synchronized reset, so that a reset reaches registers behind a closed gate. The behaviour of each
+reset alone, its minimum length and the first accesses after it are given in the interface
+description.
+
+The block has full scan. ``test_mode`` is static and bypasses both reset synchronizers, so that the
+reset ports drive the synchronized resets directly in test. ``scan_en`` selects shift and is the test
+enable of every clock gate. Scan flops replace every flop except the four reset synchronizer flops.
+Chains 0 to 6 hold ``clk`` flops and chain 7 the ``aclk`` flops.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Fixed
+   * - ``func``
+     - ``clk`` 941.18 ps, ``aclk`` 1,882.36 ps
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - both ports at 10 ns
+     - ``test_mode`` = 1, ``scan_en`` = 1
+
+Clock gates are the kit's ICG cells behind ``pnc_clock_gate``. They gate each gather slot, the read
+word register, the smoother, and the configuration and status registers. The host stages and the
+lane datapaths run ungated.
+
+Units
+-----
+
+One module per file. Synthesis keeps one level of hierarchy so that lanes keep their names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Copies
+   * - ``pnc``
+     - ports, reset synchronizers, port registers, lane transport, wiring
+     - 1
+   * - ``pnc_ingest``
+     - input register, symbol framing, drop until the first start
+     - 1
+   * - ``pnc_buffer_ctrl``
+     - write and read word addresses, slot counts, output start
+     - 1
+   * - ``pnc_buffer_lane``
+     - gather register, two 256x256 macros, read word register, serializer
+     - 4
+   * - ``pnc_ptrs_ingest``
+     - measurement capture, tagging, presence, processing order
+     - 1
+   * - ``pnc_smoother``
+     - forward update, backward pass, slope, history macro and its arbiter
+     - 1
+   * - ``pnc_interpolator``
+     - position, centre, entries, phase accumulator, deadline
+     - 4
+   * - ``pnc_rotation_table``
+     - quarter-wave cos and sin, quadrant signs
+     - 4
+   * - ``pnc_derotator``
+     - complex multiply, one rounding, output register
+     - 4
+   * - ``pnc_host_stages``
+     - two 384-bit register stages, no reset and no enable
+     - 1
+   * - ``pnc_axil``
+     - AXI4-Lite protocol, holding registers (``aclk``)
+     - 1
+   * - ``pnc_regs``
+     - configuration, status, counters, history read requests
+     - 1
+   * - ``pnc_sram_256x256``, ``pnc_sram_128x64``, ``pnc_clock_gate``, ``pnc_reset_sync``
+     - wrappers of the macros, the ICG cell and the synchronizer
+     -
+
+Size
+----
+
+The tables and the multipliers hold most of the cells. The first synthesis counts cells at
+``TABLE_DEPTH`` 256, and the depth is then set to whichever of 128, 256 or 512 comes nearest 50,000
+cells. The counts are recorded in the run records.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long side east-west, sized for 52% utilization of standard
+cells with scan and macros over the core area. The eight buffer macros (33.25 x 84 um) form one row
+across the middle of the core, as four facing pairs from lane 0 in the west to lane 3 in the east.
+In each pair the west macro is mirrored (MY) so that its pins face east, the east macro is R0 with
+its pins facing west, and a pin channel of 12 to 14 um lies between them. Each bit's gather flop and
+read select then sit between its two pins. The channel holds the lane's gather register, read word
+register, serializer and the macro hold buffers. A spare column about 2 um wide lies between
+back-to-back pairs and between each end macro and the core edge, for spare groups and taps.
+
+The row needs ``266 + 4c + 5s`` um of core width for channels of ``c`` um and columns of ``s`` um,
+324 um at ``c = 12`` and ``s = 2``. At 52% utilization that needs at least 4,590 um2 of standard
+cells, which the first synthesis checks before the outline is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - Pin channel of pair ``s``
+     - gather register, read word register, serializer, address and control registers of lane ``s``
+   * - North band
+     - host stage 1 along the north edge, tables, interpolators and derotators of lanes 0 and 1
+   * - South band
+     - host stage 2 along the south edge, lanes 2 and 3 likewise, AXI4-Lite and registers at the
+       west end
+   * - East end of a band
+     - smoother, the 128x64 macro with its pins facing the smoother, PTRS ingest, output registers
+   * - West end of a band
+     - input register, framing, write controller
+
+The host bus pins lie at matching positions on the north and south edges over the middle of the die.
+Each bit runs straight down over the macro row on M5 and M7, which the macros leave free, with
+repeaters only in the bands. Lane streams cross the bands east-west on M4 and M6.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps, and a top mesh on M8 and M9 that carries the
+block's supply pins. M5 straps cross every macro and drop to its M4 supply pins. Signals use M1 to M7.
+The static IR drop must stay at or under 3% per rail with 4.5 mW for each 256x256 macro and 1.0 mW
+for the 128x64. At the chip level the drop of the block and that of the chip grid add, so the chip
+budget must leave the block its 3%.
+
+The ``clk`` tree starts from a root in the north band above the middle pin channel, because the centre
+of the core lies inside a macro. Its trunk reaches both bands and every pin channel, so that the
+registers at the ports arrive within 5% of the period of the mean. The buffer macros are clocked early
+enough to meet their 50 ps hold without long buffer chains.
+
+Spare-cell groups fill at least 2% of standard-cell area, and every point of the core, macro
+interiors included, lies within 20 um of a group. About 75 groups are needed, two rows per band and
+four in each pin channel and spare column. A group holds NAND2, NOR2, AND2, OR2, XOR2, AOI22 and AO22
+gates (the kit has no 2-to-1 mux), inverters, a buffer, tie cells and one scan flop on a live ``clk``
+leaf in a ``clk`` chain. Groups near the smoother and near the status registers must together offer at
+least 30 and 10 gates within 20 um.
+
+LVT is the default flavour. SLVT is used only by timing repair and stays at or under 35% of cells.
+Spare cells are LVT.
+
+Metal-only revisions
+--------------------
+
+The base revision carries what each later change taps.
+
+* Change 1 (skip a low-quality measurement and force the slope across it to zero) uses the quality
+  bit stored in each forward-state word, the registered quality bit of the current forward update
+  beside its single update enable, and the two quality bits registered beside each lane's slope load.
+  Each lane's accumulator advance has a single enable net.
+* Change 2 (a sticky status bit set when a lane reaches a centre before its phase is ready) uses each
+  lane's hold net. Bit 4 of ``STATUS`` is reserved for it, reads as zero and has its write-one-to-clear
+  decode. The new flop is a spare on a ``clk`` leaf, and a set wins over a clear in the same cycle.

@@ -1,0 +1,54 @@
+# Pinnerel-PNC sign-off configuration
+include = "signoff/pnc.limits.toml"
+design = "design.json"
+patience = 4
+
+# clk and aclk
+# aclk is clk divided by two at the chip top with rising edges aligned, so the two are timed together
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/pnc/1_synth.v"
+odb = "build/pnc/6_final.odb"
+gds = "build/pnc/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pnc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pnc_shift.sdc"]
+
+# memories
+[[macro]]
+name = "fakeram7_256x256"
+
+# the kit ships only an empty stub of this one
+[[macro]]
+name = "fakeram7_128x64"
+model = ["views/fakeram7_128x64.v"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "asynchronous reset ports, released through two-stage synchronizers in their own domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the reset ports drive the registers in test"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis by the flow's scan stage"
+
+[power]
+workload = "test=workload"

@@ -233,16 +233,16 @@ Design" (section II, the error model of its Fig. 4 and the worst-case peak gain)
 "Hardware LTI filters computing just right" (the worst-case peak gain definition). Each ``rnd`` adds
 an error of at most half an LSB. The two forward roundings are fed back through the loop matrix, and
 the worst-case peak gain from them to ``PHI`` through the forward loop and the backward combination is
-5.04 and 17.57. The two backward roundings reach ``PHI`` through the first row of ``G``
+4.86 and 15.32. The two backward roundings reach ``PHI`` through the first row of ``G``
 (0.919 + 0.600), and the last rounding reaches it directly. The bound is therefore
 
 ::
 
-   |PHI error| <= (5.04 + 17.57 + 0.919 + 0.600 + 1) * 2^-25 turn = 25.13 * 2^-25 turn = 2^-20.35 turn
+   |PHI error| <= (4.86 + 15.32 + 0.919 + 0.600 + 1) * 2^-25 turn = 22.70 * 2^-25 turn = 2^-20.50 turn
 
 The measurement's own resolution is 2^-16 turn. A bound of half its LSB (2^-17 turn) needs an LSB of
 2^-21, and the block uses 2^-24 so that the smoother's words equal the phase accumulator's with no
-conversion, leaving 3.35 bits of margin. The reference model recomputes these gains from the
+conversion, leaving 3.50 bits of margin. The reference model recomputes these gains from the
 impulse responses and prints them.
 
 Interpolation
@@ -364,7 +364,9 @@ in output LSB, for a full-scale input (724.1 input LSB):
      - 5.99
      - 3.77
 
-The table step dominates, which is why the table depth sets the size of the block. The reference
+The rounding of the slope constants ``R`` is left out of the table. It adds at most 0.18 output LSB,
+and only at phase steps near half a turn per symbol, far beyond any phase noise. The table step
+dominates, which is why the table depth sets the size of the block. The reference
 model prints this table for the configured depth.
 
 Pipeline

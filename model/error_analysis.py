@@ -14,9 +14,9 @@ import pnc_model as model  # noqa: E402
 # figures stated by the specification, with their printed decimals
 SPEC_GAIN_Q12 = ((3763, -2458), (102, 3277))
 SPEC_GAIN = ((0.91875, -0.6), (0.025, 0.8))
-SPEC_PEAK_GAINS = ((5.04, 2), (17.57, 2), (0.919, 3), (0.600, 3), (1, 0))
-SPEC_BOUND_SUM = (25.13, 2)
-SPEC_BOUND_LOG2 = (-20.35, 2)
+SPEC_PEAK_GAINS = ((4.86, 2), (15.32, 2), (0.919, 3), (0.600, 3), (1, 0))
+SPEC_BOUND_SUM = (22.70, 2)
+SPEC_BOUND_LOG2 = (-20.50, 2)
 SPEC_POLE_RADIUS = (0.866, 3)
 SPEC_BUDGET = {
     128: (8.89, 0.25, 0.35, 0.44, 0.50, 10.43),
@@ -41,7 +41,7 @@ def check(name, value, expected, decimals):
     return "ok"
 
 
-# 2x2 helpers
+# 2x2 matrix arithmetic
 
 def mat_mul(a, b):
     return [[sum(a[i][k] * b[k][j] for k in range(2)) for j in range(2)] for i in range(2)]

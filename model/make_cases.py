@@ -161,7 +161,7 @@ class Timeline:
     def deadline_sample(self, symbol):
         if symbol >= len(self.centres):
             return None
-        return self.starts[symbol] + self.centres[symbol] - model.DEADLINE_LEAD + DELAY
+        return self.starts[symbol] + self.centres[symbol] - model.DEADLINE_MARGIN + DELAY
 
     def output_cycle(self, symbol, position):
         return self.cycle(self.starts[symbol] + position + DELAY)

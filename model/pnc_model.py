@@ -11,7 +11,7 @@ DELAY = 5480
 SHORT_PREFIX = 72
 LONG_PREFIX = 584
 BODY = 1024
-DEADLINE_LEAD = 200
+DEADLINE_MARGIN = 200
 MAX_ADVANCE = 72
 LANES = 4
 
@@ -412,7 +412,7 @@ class Segment:
             centre = self.prefixes[symbol] + 512 - advance
             advances.append(advance)
             centres.append(centre)
-            deadline = read_time(start + centre - DEADLINE_LEAD)
+            deadline = read_time(start + centre - DEADLINE_MARGIN)
             deadlines.append(None if deadline is None else deadline + timing.deadline_delay)
             centre_times.append(read_time(start + centre))
 

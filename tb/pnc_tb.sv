@@ -429,7 +429,8 @@ module pnc_tb;
     end
   end
 
-  // clocks with rising edges aligned
+  // Drive both clocks by nonblocking assignment in one process, so that flops on clk and aclk see
+  // one common edge and neither domain samples the other's new values.
   initial begin
     #(period_ns / 2.0 * 1ns);
     forever begin
@@ -456,7 +457,8 @@ module pnc_tb;
     fail("watchdog: simulation time ran out");
   end
 
-  // timing class of an access against the core resets
+  // An access issued while rst_n is low must fail. One that meets a reset after its issue, or is issued
+  // less than four aclk cycles after rst_n rises, may complete either way.
   function automatic int timing_class(input int issue_edge, input int response_edge);
     bit normal;
     normal = 1'b1;
@@ -1139,14 +1141,15 @@ module pnc_tb;
     reset_release_edge[reset_count - 1] = edge_count;
     core_release_due = -1;
 
-    // schedule the first access that must be served normally
+    // Schedule the first access that must be served normally. It is skipped on a channel that an event
+    // still holds, because the events around a reset must keep their own timing.
     handshake_edge = edge_count + CORE_ACCESS_GAP_CLK;
     if (handshake_edge % 2 == 0)
       handshake_edge++;
     if (axi_release_due >= 0 || axi_low_edges > 0 || edge_count + CORE_ACCESS_GAP_CLK <= axi_recovery_edge) begin
       note($sformatf("%s: core reset ends inside the AXI4-Lite reset, whose first access covers it", where_now()));
     end else begin
-      queue_first_access(handshake_edge - 2, 1'b1, phase == PHASE_STREAM, "first access after the core reset");
+      queue_first_access(handshake_edge - 2, 1'b1, phase >= PHASE_STREAM, "first access after the core reset");
     end
   endtask
 
@@ -1253,8 +1256,10 @@ module pnc_tb;
     if (finished)
       return;
 
-    note($sformatf("checked %0d output beats in %0d segments, %0d AXI4-Lite accesses (%0d dropped by aresetn), %0d core and %0d AXI4-Lite resets",
-                   beats_checked, segment_count, accesses_done, accesses_dropped, reset_count - 1, axi_resets));
+    note($sformatf("checked %0d output beats in %0d segments and %0d AXI4-Lite accesses (%0d more dropped by aresetn)",
+                   beats_checked, segment_count, accesses_done, accesses_dropped));
+    note($sformatf("applied %0d core resets and %0d AXI4-Lite resets after the initial one, the bench's own included",
+                   reset_count - 1, axi_resets));
     note($sformatf("first accesses after core resets: %0d presented at their edge, %0d skipped on a busy channel",
                    first_accesses_made, first_accesses_skipped));
     if (vector_notes > 0)

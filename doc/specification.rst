@@ -218,10 +218,11 @@ least 2), and then the slope of centre ``k = j-3`` (for ``j`` at least 3):
 ::
 
    dphi     = PHI(k+1) - PHI(k)             (24-bit wrap)
-   slope(k) = sat16(rnd(dphi * R, 24))      R = 15308 (2^24/1096) or 10434 (2^24/1608)
+   slope(k) = rnd(dphi * R, 24)             R = 15308 (2^24/1096) or 10434 (2^24/1608)
 
 ``R`` follows the length of symbol ``k+1``, which is the distance between the centres of ``k`` and
-``k+1``. ``sat16`` limits to 16-bit two's complement, and the slope's LSB is 2^-24 turn per sample.
+``k+1``. The slope is a 16-bit two's complement word with an LSB of 2^-24 turn per sample. Since
+``dphi`` is at most 2^23 in magnitude, the slope never exceeds 7,654 and needs no saturation.
 The smoother then sends the lane of that subarray an entry with the symbol number ``k mod 16``, the
 phase ``PHI(k)``, ``slope(k)`` and the quality bits of symbols ``k`` and ``k+1``.
 

@@ -55,6 +55,8 @@ module pnc_interpolator #(
     logic [19:0] delay_data [3];
 
     // count the position within the output symbol
+    // Centres and deadlines lie at least 312 samples into a symbol, so the start beat is left out
+    // of both compares and the shadows need no reset.
     assign beat = rd_valid & ~rd_start;
 
     always_ff @(posedge clk) begin
@@ -75,6 +77,8 @@ module pnc_interpolator #(
     end
 
     // keep two entries, one for each parity of the symbol number
+    // An entry counts as present only when its whole symbol number matches, so an entry that
+    // missed its centre is never loaded two symbols later.
     assign current = output_symbol[0];
     assign entry_here = entry_valid & (entry_lane == 2'(LANE));
     assign at_centre = beat & (position == centre_position);

@@ -85,7 +85,8 @@ module pnc_ptrs_ingest (
         beat_long <= in_long;
     end
 
-    // delay measurements to line up with the framing
+    // A measurement waits three cycles, as long as a beat takes through the sample ingest and the
+    // framing register, so that both meet the tagging logic in the same cycle as at the ports.
     always_ff @(posedge clk) begin
         if (core_reset)
             ptrs_stage_valid <= 3'd0;
@@ -106,7 +107,8 @@ module pnc_ptrs_ingest (
 
     // find the tag boundaries, which begin with the second symbol start
     assign start_beat = beat_valid & beat_start;
-    assign boundary = start_beat ? framing & (tag_offset == 10'd0) : (beat_valid & armed & (offset_count == tag_shadow));
+    assign boundary = start_beat ? framing & (tag_offset == 10'd0)
+                                 : beat_valid & armed & (offset_count == tag_shadow);
 
     always_ff @(posedge clk) begin
         if (core_reset) begin
@@ -138,6 +140,8 @@ module pnc_ptrs_ingest (
     end
 
     // classify each measurement against its window
+    // Before b(0) the tag symbol is 15, which lies behind the close pointer, so the measurement
+    // counts as late.
     assign measurement = ptrs_stage_valid[2];
     assign measurement_subarray = ptrs_stage_subarray[2];
     assign closed = after(close_pointer, tag_symbol);
@@ -165,10 +169,14 @@ module pnc_ptrs_ingest (
     end
 
     // advance the close pointer on the earliest trigger
+    // The deadline of output symbol k closes every symbol up to k+3, whether or not its window
+    // has opened.
     assign deadline_target = deadline_symbol + 4'd4;
-    assign close_complete = (presence[close_pointer] == 4'hF) ? close_pointer + 4'd1 : close_pointer;
+    assign close_complete = (presence[close_pointer] == 4'hF) ? close_pointer + 4'd1
+                                                            : close_pointer;
     assign close_window = after(tag_symbol, close_complete) ? tag_symbol : close_complete;
-    assign close_next = (deadline && after(deadline_target, close_window)) ? deadline_target : close_window;
+    assign close_next = (deadline && after(deadline_target, close_window)) ? deadline_target
+                                                                           : close_window;
 
     always_ff @(posedge clk) begin
         if (core_reset) begin

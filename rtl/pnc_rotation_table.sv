@@ -13,7 +13,7 @@ module pnc_rotation_table #(
     localparam int INDEX_BITS = (TABLE_DEPTH == 512) ? 9 : (TABLE_DEPTH == 128) ? 7 : 8;
 
     // pi in 48 fraction bits
-    localparam logic signed [127:0] PI = 128'sd884279719003555;
+    localparam logic [127:0] PI = 128'd884279719003555;
 
     logic [INDEX_BITS+1:0] address;
     logic [1:0]            quadrant;
@@ -24,31 +24,34 @@ module pnc_rotation_table #(
     logic [11:0]           sine_magnitude;
 
     // round 4095 cos and sin at the middle of step i, as {sin, cos}
+    // The Taylor terms are kept as positive magnitudes and their signs applied by parity, so the
+    // evaluation needs no signed division.
     function automatic logic [23:0] rom_entry(input int entry);
-        logic signed [127:0] angle;
-        logic signed [127:0] angle_squared;
-        logic signed [127:0] term;
-        logic signed [127:0] cosine_sum;
-        logic signed [127:0] sine_sum;
-        logic [11:0]         cosine_value;
-        logic [11:0]         sine_value;
+        logic [127:0] angle;
+        logic [127:0] angle_squared;
+        logic [127:0] term;
+        logic [127:0] cosine_sum;
+        logic [127:0] sine_sum;
+        logic [127:0] divisor;
         angle = (PI * (2 * entry + 1)) / (4 * TABLE_DEPTH);
-        angle_squared = (angle * angle) >>> 48;
-        term = 128'sd1 <<< 48;
+        angle_squared = (angle * angle) >> 48;
+        term = 128'd1 << 48;
         cosine_sum = term;
         for (int n = 1; n <= 12; n++) begin
-            term = -((term * angle_squared) >>> 48) / ((2 * n - 1) * (2 * n));
-            cosine_sum = cosine_sum + term;
+            divisor = (2 * n - 1) * (2 * n);
+            term = ((term * angle_squared) >> 48) / divisor;
+            cosine_sum = n[0] ? cosine_sum - term : cosine_sum + term;
         end
         term = angle;
         sine_sum = angle;
         for (int n = 1; n <= 12; n++) begin
-            term = -((term * angle_squared) >>> 48) / ((2 * n) * (2 * n + 1));
-            sine_sum = sine_sum + term;
+            divisor = (2 * n) * (2 * n + 1);
+            term = ((term * angle_squared) >> 48) / divisor;
+            sine_sum = n[0] ? sine_sum - term : sine_sum + term;
         end
-        cosine_value = 12'((4095 * cosine_sum + (128'sd1 <<< 47)) >>> 48);
-        sine_value = 12'((4095 * sine_sum + (128'sd1 <<< 47)) >>> 48);
-        return {sine_value, cosine_value};
+        cosine_sum = (4095 * cosine_sum + (128'd1 << 47)) >> 48;
+        sine_sum = (4095 * sine_sum + (128'd1 << 47)) >> 48;
+        return {sine_sum[11:0], cosine_sum[11:0]};
     endfunction
 
     // build the tables at elaboration
@@ -61,6 +64,8 @@ module pnc_rotation_table #(
     endgenerate
 
     // copy the accumulator's top bits
+    // This is the accumulator's copy register, kept with the table so that its width follows
+    // TABLE_DEPTH.
     always_ff @(posedge clk) begin
         address <= phase[23:22-INDEX_BITS];
     end
@@ -73,8 +78,14 @@ module pnc_rotation_table #(
     assign sine_magnitude = quadrant[0] ? cosine_rom[index] : sine_rom[index];
 
     always_ff @(posedge clk) begin
-        cosine <= (quadrant[1] ^ quadrant[0]) ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
-        sine <= quadrant[1] ? -{1'b0, sine_magnitude} : {1'b0, sine_magnitude};
+        if (quadrant[1] ^ quadrant[0])
+            cosine <= -{1'b0, cosine_magnitude};
+        else
+            cosine <= {1'b0, cosine_magnitude};
+        if (quadrant[1])
+            sine <= -{1'b0, sine_magnitude};
+        else
+            sine <= {1'b0, sine_magnitude};
     end
 
 endmodule

@@ -31,6 +31,7 @@ module pnc_smoother (
 );
 
     // microsequence steps of one subarray
+    // Steps 7, 10, 11, 13 and 14 only wait for the two-cycle gain product.
     localparam logic [3:0] STEP_READ_PREVIOUS = 4'd0;
     localparam logic [3:0] STEP_READ_MEASUREMENT = 4'd1;
     localparam logic [3:0] STEP_READ_OLDEST = 4'd2;
@@ -175,8 +176,8 @@ module pnc_smoother (
     assign hist_grant = hist_pending & ~meas_write & ~smoother_access;
     assign macro_enable = meas_write | smoother_access | hist_pending;
     assign macro_write = meas_write | smoother_write;
-    assign forward_word = {13'd0, previous_initialised | update_enable, update_enable, update_quality,
-                           forward_rate, forward_phase};
+    assign forward_word = {13'd0, previous_initialised | update_enable, update_enable,
+                           update_quality, forward_rate, forward_phase};
 
     always_comb begin
         if (meas_write) begin
@@ -256,7 +257,7 @@ module pnc_smoother (
                     end
                 end
             end
-            if (advance && step == STEP_INNOVATION)
+            if (running && step == STEP_INNOVATION)
                 update_quality <= ~present | measured_quality;
         end
     end
@@ -267,12 +268,15 @@ module pnc_smoother (
             ev_missing <= 1'b0;
             entry_valid <= 1'b0;
         end else begin
-            ev_missing <= advance & (step == STEP_INNOVATION) & ~present;
-            entry_valid <= advance & (step == STEP_ENTRY) & (symbols_done == 2'd3);
+            ev_missing <= running & (step == STEP_INNOVATION) & ~present;
+            entry_valid <= running & (step == STEP_ENTRY) & (symbols_done == 2'd3);
         end
     end
 
     // capture history words the cycle after their read
+    // The forward states of the two previous symbols come back from the history macro, so only
+    // the centre phases are held here. After a reset the first symbol takes its previous state
+    // as uninitialised, whatever the macro holds.
     always_ff @(posedge gated_clk) begin
         if (capture_previous) begin
             previous_phase <= macro_rdata[23:0];
@@ -310,9 +314,9 @@ module pnc_smoother (
 
     assign smoothed_centre = oldest_phase + dot_result;
 
-    // forward update and backward pass
+    // A stall repeats a step with unchanged sources, so the transfers below need no stall term.
     always_ff @(posedge gated_clk) begin
-        if (advance) begin
+        if (running) begin
             case (step)
                 STEP_READ_OLDEST: begin
                     predicted_phase <= previous_phase + previous_rate;
@@ -362,6 +366,8 @@ module pnc_smoother (
     end
 
     // form the gain terms in canonical signed digits
+    // A negative term is inverted, and the constant term adds back one for each inversion plus
+    // the rounding half (2^11 for the gain rows, 2^23 for the slope).
     assign term_x = {{16{operand_u[23]}}, operand_u};
     assign term_y = {{16{operand_v[23]}}, operand_v};
 

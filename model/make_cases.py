@@ -133,6 +133,181 @@ class PhaseNoise:
         return model.signed(round(turns * 65536), 16)
 
 
+def backward_sums(x0, x1, x2):
+    """The three products of the backward pass ahead of their rounding."""
+    (g11, g12), (g21, g22) = model.GAIN
+    wrap = model.wrap24
+    d1t = wrap(x2.t - x1.t - x1.w)
+    d1w = wrap(x2.w - x1.w)
+    first = g11 * d1t + g12 * d1w
+    second = g21 * d1t + g22 * d1w
+    s1t = wrap(x1.t + model.rnd(first, model.GAIN_SHIFT))
+    s1w = wrap(x1.w + model.rnd(second, model.GAIN_SHIFT))
+    d0t = wrap(s1t - x0.t - x0.w)
+    d0w = wrap(s1w - x0.w)
+    return first, second, g11 * d0t + g12 * d0w
+
+
+def tie_distance(value):
+    step = 1 << model.GAIN_SHIFT
+    offset = (value + step // 2) % step
+    return min(offset, step - offset)
+
+
+def update_state(state, phase):
+    measurement = None if phase is None else (model.signed(phase, 16), 1)
+    return model.forward_update(state, measurement)
+
+
+def boundary_step(depth):
+    return 1 << (22 - (depth.bit_length() - 1))
+
+
+class BoundaryPhases:
+    """Measurements that keep each centre phase one symbol of slope away from a table boundary.
+
+    The centres of a lane alternate between just below a table index boundary with a slope of +1
+    and just above it with a slope of -1, so the accumulator steps across the boundary one LSB at
+    a time and a one-LSB error in PHI changes an output beat. Among the measurements that keep this
+    pattern, the one whose backward-pass products lie nearest a rounding tie is taken.
+    """
+
+    SPAN = 40
+    AMPLITUDES = (14, 22)
+    MARGIN = 80
+    MISS = 1 << 12
+
+    # A sum this close to a tie changes its rounding on an error of 16 or more.
+    NEAR_TIE = 16
+
+    def __init__(self, rng, depth, prefixes):
+        self.prefixes = prefixes
+        self.starts = [0]
+        for prefix in prefixes:
+            self.starts.append(self.starts[-1] + BODY + prefix)
+        self.output_samples = self.starts[-1] - DELAY
+        step = boundary_step(depth)
+        self.boundaries = [rng.randrange(1 << 24) & -step for _ in range(model.LANES)]
+        self.boundaries[rng.randrange(model.LANES)] = rng.randrange(4) << 22
+        self.first_side = [rng.choice((1, -1)) for _ in range(model.LANES)]
+        self.offsets = [rng.randint(-12, 12) for _ in range(model.LANES)]
+        self.amplitudes = [rng.randint(*self.AMPLITUDES) for _ in range(model.LANES)]
+        self.states = [[] for _ in range(model.LANES)]
+        self.phis = [[] for _ in range(model.LANES)]
+        self.centres = 0
+        self.crossings = 0
+        self.near_ties = 0
+
+    def side(self, subarray, symbol):
+        return self.first_side[subarray] * (1 if symbol % 2 == 0 else -1)
+
+    def nominal(self, symbol, subarray):
+        centre = model.signed((self.boundaries[subarray] >> 8) + self.offsets[subarray], 16)
+        return centre - self.side(subarray, symbol) * self.amplitudes[subarray]
+
+    def reach(self, centre):
+        """Output beats from the centre to the next one, less a margin for the window advance."""
+        if centre + 1 >= len(self.prefixes):
+            return 0
+        position = self.starts[centre] + self.prefixes[centre] + 512
+        beats = min(BODY + self.prefixes[centre + 1], self.output_samples - position)
+        return beats - self.MARGIN
+
+    def evaluate(self, states, phis, subarray, phase):
+        """Forward state, centre phase, backward sums and how far a candidate misses the pattern."""
+        state = update_state(states[-1] if states else model.UNINITIALISED, phase)
+        if len(states) < 2:
+            return state, None, None, 0
+        centre = len(states) - 2
+        phi = model.smoothed_phase(states[-2], states[-1], state)
+        sums = backward_sums(states[-2], states[-1], state)
+
+        # distance from the window on the centre's side of the boundary
+        miss = 0
+        reach = self.reach(centre)
+        if reach > 0:
+            offset = model.wrap24(phi - self.boundaries[subarray])
+            if self.side(subarray, centre) > 0:
+                miss = max(0, -reach - offset, offset + 1)
+            else:
+                miss = max(0, -offset, offset - reach)
+
+        # slope of the previous centre towards this one
+        if phis and self.reach(centre - 1) > 0:
+            next_long = self.prefixes[centre] == LONG
+            if model.centre_slope(phis[-1], phi, next_long) != self.side(subarray, centre - 1):
+                miss += self.MISS
+        return state, phi, sums, miss
+
+    def candidates(self, symbol, subarray, stride=1):
+        nominal = self.nominal(symbol, subarray)
+        return range(nominal - self.SPAN, nominal + self.SPAN + 1, stride)
+
+    def rank(self, symbol, subarray, phase, sums, miss, later):
+        """Sort key of a candidate: the pattern first, then near ties now and at the next symbol."""
+        ahead = min(trial[3] for trial in later)
+        deviation = abs(phase - self.nominal(symbol, subarray))
+        if not sums:
+            return miss, ahead, 0, 0, deviation
+        distance = min(map(tie_distance, sums))
+        following = min(min(map(tie_distance, trial[2])) for trial in later if trial[3] == ahead)
+        near = (distance <= self.NEAR_TIE) + (following <= self.NEAR_TIE)
+        return miss, ahead, -near, distance, deviation
+
+    def append(self, subarray, state, phi):
+        self.states[subarray].append(state)
+        if phi is not None:
+            self.phis[subarray].append(phi)
+
+    def measurement(self, symbol, subarray):
+        states = self.states[subarray]
+        phis = self.phis[subarray]
+        if symbol < len(states):
+            return self.nominal(symbol, subarray)
+
+        # run the predictions of skipped symbols
+        while len(states) < symbol:
+            state, phi, _, _ = self.evaluate(states, phis, subarray, None)
+            self.append(subarray, state, phi)
+
+        # look one symbol ahead so that the pattern can be kept there too
+        best = None
+        for phase in self.candidates(symbol, subarray):
+            state, phi, sums, miss = self.evaluate(states, phis, subarray, phase)
+            later_states = states + [state]
+            later_phis = phis + ([phi] if phi is not None else [])
+            later = [self.evaluate(later_states, later_phis, subarray, value)
+                     for value in self.candidates(symbol + 1, subarray, 2)]
+            key = self.rank(symbol, subarray, phase, sums, miss, later)
+            if best is None or key < best[0]:
+                best = (key, phase, state, phi, sums)
+        key, phase, state, phi, sums = best
+        self.append(subarray, state, phi)
+
+        # count the centres that the output shows
+        if phi is not None and self.reach(len(phis) - 1) > 0:
+            self.centres += 1
+            if key[0] == 0:
+                self.crossings += 1
+                self.near_ties += min(map(tie_distance, sums)) <= self.NEAR_TIE
+        return phase
+
+    def summary(self):
+        return ("%d of %d shown centres cross a table boundary, %d of them with a backward product "
+                "within %d of a tie" % (self.crossings, self.centres, self.near_ties, self.NEAR_TIE))
+
+
+class PhaseRecorder:
+    """Stands in for the derotator to collect the phase of every lane and beat."""
+
+    def __init__(self):
+        self.phases = []
+
+    def rotate(self, in_i, in_q, phase):
+        self.phases.append(phase)
+        return 0, 0
+
+
 # timeline of one segment under the nominal corner
 
 class Timeline:
@@ -200,6 +375,7 @@ class Run:
         self.workload = 0
         self.junk = True
         self.history_image = False
+        self.remarks = []
 
     # events
 
@@ -290,6 +466,32 @@ class Run:
                     continue
                 quality = 0 if (symbol, subarray) in low_quality else 1
                 self.place(timeline, noise, symbol, subarray, latency, quality, before)
+
+    def expose_boundaries(self, noise):
+        """Give a lane a large sample wherever its phase lies within two LSB of a table boundary."""
+        case = model.Case(self.trimmed(), self.model_events(), self.depth, corners=[NOMINAL])
+        step = boundary_step(self.depth)
+        count = 0
+        for segment, (detail, _) in zip(case.segments, case.details):
+            recorder = PhaseRecorder()
+            segment.outputs(detail["advances"], detail["centres"], detail["loads"], recorder)
+            loads = [start + position for start, position, load
+                     in zip(segment.starts, detail["centres"], detail["loads"]) if load]
+
+            # start at the first centre, since the phase is zero from reset until then
+            first = loads[0] * model.LANES if loads else len(recorder.phases)
+            for index in range(first, len(recorder.phases)):
+                if (recorder.phases[index] + 2) % step >= 4:
+                    continue
+                sample, lane = divmod(index, model.LANES)
+                cycle = segment.beat_cycle[sample]
+                lanes = model.unpack_lanes(self.stimulus.data[cycle])
+                lanes[lane] = tuple(self.rng.choice((-1, 1)) * self.rng.randint(320, 511)
+                                    for _ in range(2))
+                self.stimulus.data[cycle] = model.pack_lanes(lanes)
+                count += 1
+        self.remarks.append(noise.summary())
+        self.remarks.append("%d lane samples next to a table boundary made large" % count)
 
     # model views
 
@@ -408,13 +610,14 @@ def run_full_valid(depth):
     run.write(4, TAG_OFFSET, 600)
     run.stream(24, [SHORT] * 9, always_valid, samples, junk_beats=16)
     timeline = run.timeline()
-    noise = PhaseNoise(run.rng, 9)
+    noise = BoundaryPhases(run.rng, depth, [SHORT] * 9)
     run.measure_symbols(timeline, noise, range(9), 620, 1300, skip={(4, 2)},
                         low_quality={(2, 3)})
 
     # report the missing subarray after the deadline has closed symbol 4
     late = timeline.deadline_sample(1) + 120
     run.measure(timeline.cycle(late), 2, noise.measurement(4, 2))
+    run.expose_boundaries(noise)
     return run
 
 
@@ -427,9 +630,10 @@ def run_long_prefix(depth):
     prefixes = [LONG, SHORT, SHORT, SHORT, LONG] + [SHORT] * 5
     run.stream(200, prefixes, valid, samples, junk_beats=50)
     timeline = run.timeline()
-    noise = PhaseNoise(run.rng, 10)
+    noise = BoundaryPhases(run.rng, depth, prefixes)
     run.measure_symbols(timeline, noise, range(10), 150, 850, skip={(2, 3), (7, 1)},
                         low_quality={(4, 0)})
+    run.expose_boundaries(noise)
     return run
 
 
@@ -510,8 +714,9 @@ def run_config(depth):
         run.read(cycle + 64, TAG_OFFSET)
 
     timeline = run.timeline()
-    noise = PhaseNoise(run.rng, 10)
+    noise = BoundaryPhases(run.rng, depth, [SHORT] * 10)
     run.measure_symbols(timeline, noise, range(10), 0, 2000, low_quality={(5, 3)})
+    run.expose_boundaries(noise)
     return run
 
 
@@ -594,8 +799,9 @@ def run_reset_core(depth):
     run.write(second_reset + 150, WINDOW_ADVANCE, 36)
     run.stream(second_start, [SHORT] * 8, valid, samples)
     timeline = run.timeline(2)
-    noise = PhaseNoise(run.rng, 8)
+    noise = BoundaryPhases(run.rng, depth, [SHORT] * 8)
     run.measure_symbols(timeline, noise, range(8), 420, 1000, low_quality={(3, 2)})
+    run.expose_boundaries(noise)
     return run
 
 
@@ -607,7 +813,7 @@ def run_reset_axi(depth):
     run.write(60, WINDOW_ADVANCE, 30)
     run.stream(100, [SHORT] * 9, valid, samples, junk_beats=30)
     timeline = run.timeline()
-    noise = PhaseNoise(run.rng, 9)
+    noise = BoundaryPhases(run.rng, depth, [SHORT] * 9)
     run.measure_symbols(timeline, noise, range(9), 270, 1000, low_quality={(3, 1)})
 
     # reset the AXI side as symbol 4 starts processing
@@ -620,6 +826,7 @@ def run_reset_axi(depth):
     change = timeline.output_cycle(1, 500)
     run.write(change, WINDOW_ADVANCE, 10)
     run.read(change + 64, WINDOW_ADVANCE)
+    run.expose_boundaries(noise)
     return run
 
 
@@ -661,8 +868,9 @@ def run_reset_both(depth):
     run.write(reset + 140, WINDOW_ADVANCE, 12)
     run.stream(start, [SHORT] * 8, valid, GaussianSamples(rng, 150))
     timeline = run.timeline(1)
-    noise = PhaseNoise(rng, 8)
+    noise = BoundaryPhases(rng, depth, [SHORT] * 8)
     run.measure_symbols(timeline, noise, range(8), 200, 1000)
+    run.expose_boundaries(noise)
     return run
 
 
@@ -698,6 +906,10 @@ def run_reset_transfer(depth):
 
     # rst_n against a history read
     for offset in range(-6, 31):
+        # A read one cycle ahead of the reset is issued at the edge after rst_n falls and must fail,
+        # but an event that expects SLVERR has to start inside the reset, so skip that offset.
+        if offset == 1:
+            continue
         reset = base + offset
         if offset <= 0:
             run.event(model.READ_IN_RESET, base, target)
@@ -778,6 +990,8 @@ def generate(output, depth, only=None):
         print("case %-15s %6d cycles, %6d beats in %d segment(s), %4d events, %7d bytes: %s"
               % (name, case.stimulus.length, sum(counts), len(counts), len(events), size,
                  run.purpose), flush=True)
+        for remark in run.remarks:
+            print("case %-15s %s" % (name, remark), flush=True)
     print("cases total %d bytes" % total)
     if total > MAX_BYTES:
         print("error: cases exceed %d bytes" % MAX_BYTES)

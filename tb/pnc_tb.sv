@@ -27,6 +27,10 @@ module pnc_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
+  // History reads after the end checks, at these clk edges from the release of a core reset
+  localparam int CLOSING_ROUNDS = 11;
+  localparam int CLOSING_OFFSETS [CLOSING_ROUNDS] = '{-7, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7};
+
   // register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_WINDOW_ADVANCE = 12'h004;
@@ -61,6 +65,7 @@ module pnc_tb;
     PHASE_DIRECTED,
     PHASE_STREAM,
     PHASE_END_READS,
+    PHASE_CLOSING,
     PHASE_DONE
   } phase_t;
 
@@ -200,6 +205,14 @@ module pnc_tb;
   int           directed_step = 0;
   int           directed_accesses = 0;
   logic [31:0]  captured_word = '0;
+
+  // closing reads around a core reset
+  int           closing_step = 0;
+  int           closing_round = 0;
+  int           closing_word = 0;
+  logic [31:0]  closing_value = '0;
+  int           closing_reset_edge = -1;
+  int           closing_reset_length = 0;
 
   // core reset record
   int           reset_assert_edge [0:RESET_DEPTH-1];
@@ -868,7 +881,7 @@ module pnc_tb;
   // input beats as the core accepts them
   task automatic track_inputs();
     if (!rst_n) begin
-      if (core_high_edges > 0 && phase >= PHASE_STREAM)
+      if (core_high_edges > 0 && (phase == PHASE_STREAM || phase == PHASE_END_READS))
         close_segment();
       core_high_edges = 0;
       input_started = 1'b0;
@@ -1148,6 +1161,8 @@ module pnc_tb;
       handshake_edge++;
     if (axi_release_due >= 0 || axi_low_edges > 0 || edge_count + CORE_ACCESS_GAP_CLK <= axi_recovery_edge) begin
       note($sformatf("%s: core reset ends inside the AXI4-Lite reset, whose first access covers it", where_now()));
+    end else if (phase == PHASE_CLOSING) begin
+      note($sformatf("%s: core reset released, the closing read holds the read channel", where_now()));
     end else begin
       queue_first_access(handshake_edge - 2, 1'b1, phase >= PHASE_STREAM, "first access after the core reset");
     end
@@ -1238,12 +1253,8 @@ module pnc_tb;
     ptrs_valid <= line[102];
   endtask
 
-  // close the run
-  task automatic finish_run();
-    int samples;
-    int cycles;
-    int rate_x100;
-
+  // check the stream and events once the end checks are done
+  task automatic check_stream_end();
     if (segment_index != segment_count - 1)
       fail($sformatf("run ended in segment %0d of %0d", segment_index, segment_count));
     else if (segment_beats != segment_length[segment_index])
@@ -1253,8 +1264,79 @@ module pnc_tb;
       fail($sformatf("events from %0d on lie after the end of the run", event_next));
     if (end_reads_done != end_read_events)
       fail($sformatf("%0d of %0d end checks completed", end_reads_done, end_read_events));
-    if (finished)
-      return;
+  endtask
+
+  function automatic logic [11:0] history_word_address(input int word);
+    return ADDRESS_HISTORY + 12'(8 * word);
+  endfunction
+
+  // A core reset leaves the history macro as it was, so a read of a word right after the release
+  // must answer SLVERR or the word's value, never that of the word read before the reset.
+  task automatic closing_checks(output bit done);
+    int offset;
+    int length;
+    int release_edge;
+    done = 1'b0;
+    case (closing_step)
+      0: begin
+        queue_read(ADDRESS_HISTORY, 32'h0, 1'b0, "history word 0 before the closing resets");
+        read_queue[read_queue.size() - 1].capture = 1'b1;
+        closing_step = 1;
+      end
+
+      // find a word whose low half differs from word 0
+      1, 2: begin
+        if (closing_step == 1) begin
+          closing_value = captured_word;
+          closing_word = 0;
+        end
+        if (closing_step == 2 && captured_word != closing_value) begin
+          note($sformatf("%s: history word %0d differs from word 0, %0d closing rounds follow", where_now(),
+                         closing_word, CLOSING_ROUNDS));
+          closing_step = 3;
+        end else if (closing_word == 127) begin
+          note($sformatf("%s: every history word reads 0x%08h, closing reads skipped", where_now(), closing_value));
+          done = 1'b1;
+        end else begin
+          closing_word++;
+          queue_read(history_word_address(closing_word), 32'h0, 1'b0, "history word scan");
+          read_queue[read_queue.size() - 1].capture = 1'b1;
+          closing_step = 2;
+        end
+      end
+
+      // leave the other word in the read path, then reset and read word 0 at the round's edge
+      3: begin
+        queue_read(history_word_address(closing_word), 32'h0, 1'b0, "other history word");
+        closing_step = 4;
+      end
+      4: begin
+        if (aclk_edge) begin
+          offset = CLOSING_OFFSETS[closing_round];
+          length = (offset % 2 == 0) ? 9 : 8;
+          closing_reset_edge = edge_count + 1;
+          closing_reset_length = length;
+          release_edge = closing_reset_edge + length;
+          queue_access(1'b0, ADDRESS_HISTORY, closing_value, 4'h0, 1'b1, release_edge + offset - 2, 1'b1, 0, -1,
+                       $sformatf("history read %0d clk edges from the release of rst_n", offset));
+          closing_step = 5;
+        end
+      end
+      default: begin
+        closing_round++;
+        if (closing_round == CLOSING_ROUNDS)
+          done = 1'b1;
+        else
+          closing_step = 3;
+      end
+    endcase
+  endtask
+
+  // close the run
+  task automatic finish_run();
+    int samples;
+    int cycles;
+    int rate_x100;
 
     note($sformatf("checked %0d output beats in %0d segments and %0d AXI4-Lite accesses (%0d more dropped by aresetn)",
                    beats_checked, segment_count, accesses_done, accesses_dropped));
@@ -1297,6 +1379,7 @@ module pnc_tb;
   task automatic advance();
     int cycle;
     bit queued;
+    bit closing_done;
 
     // release resets that are due
     if (edge_count == core_release_due)
@@ -1305,6 +1388,8 @@ module pnc_tb;
       aresetn <= 1'b1;
       axi_release_due = -1;
     end
+    if (edge_count == closing_reset_edge)
+      assert_core_reset(closing_reset_length);
 
     case (phase)
       PHASE_RESET: begin
@@ -1341,8 +1426,21 @@ module pnc_tb;
       end
 
       PHASE_END_READS: begin
-        if (axi_idle() && core_release_due < 0 && axi_release_due < 0)
-          finish_run();
+        if (axi_idle() && core_release_due < 0 && axi_release_due < 0) begin
+          check_stream_end();
+          if (!finished) begin
+            note($sformatf("%s: end checks done, history reads around core resets follow", where_now()));
+            phase = PHASE_CLOSING;
+          end
+        end
+      end
+
+      PHASE_CLOSING: begin
+        if (axi_idle() && core_release_due < 0 && axi_release_due < 0 && edge_count > closing_reset_edge) begin
+          closing_checks(closing_done);
+          if (closing_done)
+            finish_run();
+        end
       end
 
       default: ;

@@ -1,0 +1,130 @@
+# pnc build
+
+SHELL := /bin/bash
+BUILD := build
+OUT ?= $(BUILD)/pnc
+VARIANT ?= base
+TABLE_DEPTH ?= 256
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_PARAMS ?= TABLE_DEPTH $(TABLE_DEPTH)
+
+# Synthesis in OpenROAD-flow-scripts
+ORFS_WORK := $(CURDIR)/$(BUILD)/flow/orfs
+NETLIST := $(ORFS_WORK)/results/asap7/pnc/$(VARIANT)/1_2_yosys.v
+SDC_FUNC := constraints/pnc_func.sdc
+SDC_SHIFT := constraints/pnc_shift.sdc
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  FLOW_VARIANT=$(VARIANT) PNC_ROOT=$(CURDIR) PNC_RTL_FILES="$(abspath $(RTL_FILES))" \
+  PNC_TOP_PARAMS="$(TOP_PARAMS)" DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=8
+
+# Own stages in OpenROAD
+OPENROAD := openroad -no_init -no_splash -exit
+STAMPS := $(OUT)/stamps
+COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC)
+
+.PHONY: synth floorplan pdn scan spares global repair place flow-ci check-layout check-layout-bad \
+  bench signoff ci FORCE
+FORCE:
+
+# Rewrite a stamp only when the hash of its inputs changes, so that make's dates follow content
+define hash_stamp
+	@mkdir -p $(STAMPS)
+	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "pnc: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Run one stage script with its log and run time
+define run_stage
+	@mkdir -p $(OUT)/logs
+	@echo "pnc: running $(2)"
+	@start=$$(date +%s); \
+	if ! PNC_OUT=$(OUT) PNC_SDC=$(SDC_FUNC) PNC_NETLIST=$(NETLIST) $(OPENROAD) flow/$(1).tcl > $(OUT)/logs/$(2).log 2>&1; then \
+	  tail -20 $(OUT)/logs/$(2).log; echo "pnc: $(2) failed, see $(OUT)/logs/$(2).log"; exit 1; fi; \
+	echo "$(2) $$(( $$(date +%s) - start ))" >> $(OUT)/logs/times.txt; \
+	echo "pnc: $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Synthesis
+synth: $(NETLIST)
+$(STAMPS)/synth.hash: FORCE
+	$(call hash_stamp,$(RTL_FILES) flow/config.mk $(SDC_FUNC),$(TOP_PARAMS) $(DONT_USE))
+$(NETLIST): $(STAMPS)/synth.hash
+	@mkdir -p $(OUT)/logs
+	$(ORFS) clean_synth > /dev/null
+	@start=$$(date +%s); $(ORFS) synth > $(OUT)/logs/1_synth.log 2>&1 || { tail -20 $(OUT)/logs/1_synth.log; exit 1; }; \
+	echo "1_synth $$(( $$(date +%s) - start ))" >> $(OUT)/logs/times.txt
+	@grep -A3 "Chip area for top module" $(ORFS_WORK)/reports/asap7/pnc/$(VARIANT)/synth_stat.txt
+	cp $(NETLIST) $(OUT)/1_synth.v
+
+# Floorplan, macros and pins
+floorplan: $(OUT)/2_floorplan.odb
+$(STAMPS)/floorplan.hash: $(NETLIST) FORCE
+	$(call hash_stamp,$(NETLIST) flow/floorplan.tcl $(COMMON))
+$(OUT)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(call run_stage,floorplan,2_floorplan)
+
+# Power grid and taps
+pdn: $(OUT)/3_pdn.odb
+$(STAMPS)/pdn.hash: $(OUT)/2_floorplan.odb FORCE
+	$(call hash_stamp,$(OUT)/2_floorplan.odb flow/pdn.tcl $(COMMON))
+$(OUT)/3_pdn.odb: $(STAMPS)/pdn.hash
+	$(call run_stage,pdn,3_pdn)
+
+# Scan flop swap
+scan: $(OUT)/3_scan.odb
+$(STAMPS)/scan.hash: $(OUT)/3_pdn.odb FORCE
+	$(call hash_stamp,$(OUT)/3_pdn.odb flow/scan.tcl $(COMMON))
+$(OUT)/3_scan.odb: $(STAMPS)/scan.hash
+	$(call run_stage,scan,3_scan)
+
+# Spare-cell groups
+spares: $(OUT)/3_spares.odb
+$(STAMPS)/spares.hash: $(OUT)/3_scan.odb FORCE
+	$(call hash_stamp,$(OUT)/3_scan.odb flow/spares.tcl $(COMMON))
+$(OUT)/3_spares.odb: $(STAMPS)/spares.hash
+	$(call run_stage,spares,3_spares)
+
+# Global placement
+global: $(OUT)/4_global.odb
+$(STAMPS)/global.hash: $(OUT)/3_spares.odb FORCE
+	$(call hash_stamp,$(OUT)/3_spares.odb flow/global_place.tcl $(COMMON))
+$(OUT)/4_global.odb: $(STAMPS)/global.hash
+	$(call run_stage,global_place,4_global)
+
+# Timing repair
+repair: $(OUT)/4_repair.odb
+$(STAMPS)/repair.hash: $(OUT)/4_global.odb FORCE
+	$(call hash_stamp,$(OUT)/4_global.odb flow/repair.tcl $(COMMON))
+$(OUT)/4_repair.odb: $(STAMPS)/repair.hash
+	$(call run_stage,repair,4_repair)
+
+# Detailed placement
+place: $(OUT)/4_place.odb
+$(STAMPS)/place.hash: $(OUT)/4_repair.odb FORCE
+	$(call hash_stamp,$(OUT)/4_repair.odb flow/detail_place.tcl $(COMMON))
+$(OUT)/4_place.odb: $(STAMPS)/place.hash
+	$(call run_stage,detail_place,4_place)
+
+# CI: the flow through global placement, its constraints, macros and supplies
+flow-ci: $(OUT)/4_global.odb
+	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	  PNC_OUT=$(OUT) PNC_DB=$(OUT)/4_global.odb PNC_SDC=$$sdc $(OPENROAD) flow/check_global.tcl \
+	    > $(OUT)/logs/flow_ci_$$(basename $$sdc .sdc).log 2>&1; status=$$?; \
+	  grep "^pnc:" $(OUT)/logs/flow_ci_$$(basename $$sdc .sdc).log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Floorplan and scan targets on the placed design
+check-layout: $(OUT)/4_place.odb
+	@PNC_OUT=$(OUT) PNC_DB=$(OUT)/4_place.odb PNC_SDC=$(SDC_FUNC) $(OPENROAD) flow/check_layout.tcl
+
+# The same check on a database with a rotated macro and a pin on the wrong edge, which must fail
+check-layout-bad: $(OUT)/4_place.odb
+	@PNC_OUT=$(OUT) PNC_DB=$(OUT)/4_place.odb PNC_SDC=$(SDC_FUNC) PNC_DAMAGE=tests/cases/layout_bad.tcl \
+	  $(OPENROAD) flow/check_layout.tcl > $(OUT)/logs/check_layout_bad.log 2>&1; status=$$?; \
+	grep "^pnc:" $(OUT)/logs/check_layout_bad.log; \
+	if [ $$status -eq 0 ]; then echo "pnc: the damaged database passed the layout check"; exit 1; fi; \
+	echo "pnc: the layout check failed on the damaged database, as it must"
+
+bench signoff ci:
+	@echo "pnc: target $@ is not written yet"; exit 1

@@ -1,0 +1,75 @@
+# pnc functional mode constraints (ps, fF)
+
+# Core clock
+create_clock -name clk -period 941.18 [get_ports clk]
+
+# AXI4-Lite clock
+# aclk is clk divided by two at the chip top with rising edges aligned, so the two are timed together.
+create_clock -name aclk -period 1882.36 [get_ports aclk]
+
+# Uncertainty
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeram macros have only a typical view, so they get twice the standard-cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_128x64}]
+
+# Test controls
+# test_mode and scan_en are static in functional operation.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {host_out[*]}]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk]
+set axi_arrival [at_mean_arrival aclk]
+
+# Samples in, west edge
+set_input_delay {*}$core_arrival -max 350 [get_ports {s_axis_*}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {s_axis_*}]
+
+# Samples out, east edge
+set_output_delay {*}$core_arrival -max 350 [get_ports {m_axis_*}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {m_axis_*}]
+
+# PTRS measurements, east edge
+set_input_delay {*}$core_arrival -max 470 [get_ports {ptrs_*}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {ptrs_*}]
+
+# Host bus, north to south
+set_input_delay {*}$core_arrival -max 420 [get_ports {host_in[*]}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {host_in[*]}]
+set_output_delay {*}$core_arrival -max 420 [get_ports {host_out[*]}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {host_out[*]}]
+
+# AXI4-Lite, west edge
+set_input_delay {*}$axi_arrival -max 1000 [get_ports {s_axil_*} -filter "direction == input"]
+set_input_delay {*}$axi_arrival -min 0 [get_ports {s_axil_*} -filter "direction == input"]
+set_output_delay {*}$axi_arrival -max 1000 [get_ports {s_axil_*} -filter "direction == output"]
+set_output_delay {*}$axi_arrival -min 0 [get_ports {s_axil_*} -filter "direction == output"]
+
+# Resets
+# rst_n and aresetn only clear the first two flops of their synchronizers, so their assertion is
+# asynchronous and has no hold requirement. The bound keeps each port close to its synchronizer.
+set_max_delay 470 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 470 -ignore_clock_latency -from [get_ports aresetn]
+set_false_path -hold -from [get_ports aresetn]
+
+# Scan ports
+# The chains are only shifted in shift mode. With scan_en held at 0, scan_in reaches no capture
+# and scan_out carries no functional data, so neither is timed here.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

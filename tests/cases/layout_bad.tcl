@@ -1,0 +1,14 @@
+# Damaged floorplan for the layout check
+
+# Turn one west macro so its pins face the core edge
+set macro [[ord::get_db_block] findInst u_lane1/u_sram_lo/u_macro]
+$macro setPlacementStatus PLACED
+$macro setOrient R0
+$macro setPlacementStatus FIRM
+
+# Move a sample output pin onto the west edge
+set pin [lindex [[[ord::get_db_block] findBTerm {m_axis_tvalid}] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer 0 100000 24 100024

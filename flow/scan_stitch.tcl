@@ -91,9 +91,11 @@ proc curve_order {insts} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
-# Cut the clk order into seven balanced chains
+# Cut the clk order into balanced chains
+# Every scan port but the last serves clk, and the last serves aclk.
+set scan_ports [lsearch -all -inline -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^scan_in\[\d+\]$}]
+set clk_chains [expr {[llength $scan_ports] - 1}]
 set clk_order [curve_order [dict get $domain_flops clk]]
-set clk_chains 7
 set chains {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set first [expr {$chain * [llength $clk_order] / $clk_chains}]
@@ -166,11 +168,13 @@ foreach item $chains {
   # Move a crossing's first stage off the chain end
   set end [expr {[llength $flops] - 1}]
   while {$end >= 0 && [llength [lsearch -all -inline -not -exact [data_domains [lindex $flops $end]] $domain]]} {
-    puts "pnc: chain $chain keeps [[lindex $flops $end] getName] off its end"
     incr end -1
   }
   if {$end < 0} { utl::error FLW 34 "chain $chain has no flop that may end it" }
-  set flops [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
+  if {$end < [llength $flops] - 1} {
+    puts "pnc: chain $chain ends on [[lindex $flops $end] getName], not on [expr {[llength $flops] - 1 - $end}] flops with data from another clock"
+    set flops [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
+  }
 
   # Connect scan_in, each QN to the next SI, and the last QN to scan_out
   # A QN without a load, such as a spare flop's, gets a net of its own.

@@ -23,8 +23,8 @@ OPENROAD := openroad -no_init -no_splash -exit
 STAMPS := $(OUT)/stamps
 COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC)
 
-.PHONY: synth floorplan pdn scan spares global repair place flow-ci check-layout check-layout-bad \
-  bench signoff ci FORCE
+.PHONY: synth floorplan pdn scan spares global stitch repair place flow-ci check-layout check-layout-bad \
+  scan-sim scan-sim-bad xcheck xcheck-bad slvt slvt-bad cases cases-check bench signoff ci picture FORCE
 FORCE:
 
 # Rewrite a stamp only when the hash of its inputs changes, so that make's dates follow content
@@ -92,10 +92,17 @@ $(STAMPS)/global.hash: $(OUT)/3_spares.odb FORCE
 $(OUT)/4_global.odb: $(STAMPS)/global.hash
 	$(call run_stage,global_place,4_global)
 
+# Scan chains stitched by location
+stitch: $(OUT)/4_stitch.odb
+$(STAMPS)/stitch.hash: $(OUT)/4_global.odb FORCE
+	$(call hash_stamp,$(OUT)/4_global.odb flow/scan_stitch.tcl $(COMMON))
+$(OUT)/4_stitch.odb: $(STAMPS)/stitch.hash
+	$(call run_stage,scan_stitch,4_stitch)
+
 # Timing repair
 repair: $(OUT)/4_repair.odb
-$(STAMPS)/repair.hash: $(OUT)/4_global.odb FORCE
-	$(call hash_stamp,$(OUT)/4_global.odb flow/repair.tcl $(COMMON))
+$(STAMPS)/repair.hash: $(OUT)/4_stitch.odb FORCE
+	$(call hash_stamp,$(OUT)/4_stitch.odb flow/repair.tcl $(COMMON))
 $(OUT)/4_repair.odb: $(STAMPS)/repair.hash
 	$(call run_stage,repair,4_repair)
 
@@ -106,10 +113,31 @@ $(STAMPS)/place.hash: $(OUT)/4_repair.odb FORCE
 $(OUT)/4_place.odb: $(STAMPS)/place.hash
 	$(call run_stage,detail_place,4_place)
 
-# CI: the flow through global placement, its constraints, macros and supplies
-flow-ci: $(OUT)/4_global.odb
+# Clock trees and post-tree repair
+.PHONY: cts groute route final
+CORNERS_TCL := flow/corners.tcl
+cts: $(OUT)/5_cts.odb
+$(STAMPS)/cts.hash: $(OUT)/4_place.odb FORCE
+	$(call hash_stamp,$(OUT)/4_place.odb flow/cts.tcl $(CORNERS_TCL) $(COMMON))
+$(OUT)/5_cts.odb: $(STAMPS)/cts.hash
+	$(call run_stage,cts,5_cts)
+	@grep "^pnc: 5_cts " $(OUT)/logs/5_cts.log
+
+# Global routing, its congestion figures and map
+groute: $(OUT)/6_groute.odb
+$(STAMPS)/groute.hash: $(OUT)/5_cts.odb FORCE
+	$(call hash_stamp,$(OUT)/5_cts.odb flow/route.tcl flow/congestion.py $(CORNERS_TCL) $(COMMON))
+$(OUT)/6_groute.odb: $(STAMPS)/groute.hash
+	$(call run_stage,route,6_groute)
+	@sed -n '/^Layer .*Resource/,/^Total/p' $(OUT)/logs/6_groute.log | tee $(OUT)/reports/6_groute.overflow.txt
+	@grep "^pnc: 6_groute " $(OUT)/logs/6_groute.log
+	openroad -python -no_splash -exit flow/congestion.py $(OUT)/6_groute.odb $(OUT)/reports/6_groute.congestion.png \
+	  | tee $(OUT)/reports/6_groute.demand.txt
+
+# CI: the flow through global placement and stitching, its constraints, macros and supplies
+flow-ci: $(OUT)/4_stitch.odb
 	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
-	  PNC_OUT=$(OUT) PNC_DB=$(OUT)/4_global.odb PNC_SDC=$$sdc $(OPENROAD) flow/check_global.tcl \
+	  PNC_OUT=$(OUT) PNC_DB=$(OUT)/4_stitch.odb PNC_SDC=$$sdc $(OPENROAD) flow/check_global.tcl \
 	    > $(OUT)/logs/flow_ci_$$(basename $$sdc .sdc).log 2>&1; status=$$?; \
 	  grep "^pnc:" $(OUT)/logs/flow_ci_$$(basename $$sdc .sdc).log; [ $$status -eq 0 ] || exit 1; \
 	done
@@ -119,12 +147,72 @@ check-layout: $(OUT)/4_place.odb
 	@PNC_OUT=$(OUT) PNC_DB=$(OUT)/4_place.odb PNC_SDC=$(SDC_FUNC) $(OPENROAD) flow/check_layout.tcl
 
 # The same check on a database with a rotated macro and a pin on the wrong edge, which must fail
-check-layout-bad: $(OUT)/4_place.odb
-	@PNC_OUT=$(OUT) PNC_DB=$(OUT)/4_place.odb PNC_SDC=$(SDC_FUNC) PNC_DAMAGE=tests/cases/layout_bad.tcl \
+CHECK_DB ?= $(OUT)/4_place.odb
+check-layout-bad: $(CHECK_DB)
+	@PNC_OUT=$(OUT) PNC_DB=$(CHECK_DB) PNC_SDC=$(SDC_FUNC) PNC_DAMAGE=tests/cases/layout_bad.tcl \
 	  $(OPENROAD) flow/check_layout.tcl > $(OUT)/logs/check_layout_bad.log 2>&1; status=$$?; \
 	grep "^pnc:" $(OUT)/logs/check_layout_bad.log; \
 	if [ $$status -eq 0 ]; then echo "pnc: the damaged database passed the layout check"; exit 1; fi; \
 	echo "pnc: the layout check failed on the damaged database, as it must"
 
-bench signoff ci:
-	@echo "pnc: target $@ is not written yet"; exit 1
+# Scan shift through every chain, on the stitched netlist
+scan-sim: $(OUT)/4_stitch.odb
+	tests/scan/scan_shift.sh $(OUT)/4_stitch.v $(OUT)/scan_chains.txt
+
+# The same with a chain file one flop short, which must fail
+scan-sim-bad: $(OUT)/4_stitch.odb
+	@if tests/scan/scan_shift.sh $(OUT)/4_stitch.v tests/cases/scan_chains_wrong_length.txt; then \
+	  echo "pnc: the scan shift passed a wrong chain length"; exit 1; fi; \
+	echo "pnc: the scan shift failed on a wrong chain length, as it must"
+
+# No control output unknown after reset, in four-state simulation of the RTL
+xcheck:
+	PNC_OUT=$(OUT) tests/scan/xcheck.sh
+
+# The same without resets, which must fail
+xcheck-bad:
+	@if PNC_OUT=$(OUT) tests/scan/xcheck.sh +core_reset_cycles=0 +axi_reset_cycles=0; then \
+	  echo "pnc: the four-state check passed without resets"; exit 1; fi; \
+	echo "pnc: the four-state check failed without resets, as it must"
+
+# SLVT share of the placed design
+slvt: $(OUT)/4_place.odb
+	openroad -python -no_splash tests/scan/check_slvt.py $(OUT)/4_place.odb
+
+slvt-bad:
+	@if python3 tests/scan/check_slvt.py tests/cases/slvt_heavy.v; then \
+	  echo "pnc: the SLVT check passed a netlist over the limit"; exit 1; fi; \
+	echo "pnc: the SLVT check failed on a netlist over the limit, as it must"
+
+# Bench vectors from the reference model
+cases:
+	python3 model/make_cases.py
+
+cases-check:
+	python3 model/make_cases.py --check $(BUILD)/cases_check
+	python3 model/error_analysis.py
+
+# The bench on the RTL under the sign-off tool
+bench:
+	signoff run signoff/pnc.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# The checks of every landing
+ci:
+	signoff run signoff/pnc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
+	$(MAKE) cases-check
+	$(MAKE) flow-ci
+	$(MAKE) place
+	signoff run signoff/pnc.toml --early $(OUT)/4_place.odb --out $(BUILD)/signoff/early
+	$(MAKE) check-layout check-layout-bad
+	$(MAKE) xcheck xcheck-bad slvt-bad
+	@echo "pnc: ci passed"
+
+# The whole sign-off: clock trees, routing and GDS are not written yet, so this fails
+signoff: place scan-sim xcheck slvt
+	signoff run signoff/pnc.toml
+
+# Layout picture of a stage database (PICTURE_DB, default the placed one)
+PICTURE_DB ?= $(OUT)/4_place.odb
+picture: $(PICTURE_DB)
+	@mkdir -p $(OUT)/reports
+	openroad -python -no_splash -exit flow/picture.py $(PICTURE_DB) $(OUT)/reports/$(basename $(notdir $(PICTURE_DB))).png

@@ -49,7 +49,7 @@
   "model": "model/pnc_model.py",
   "macros": ["fakeram7_256x256", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pnc_func.sdc", "constraints/pnc_shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pnc_func.sdc"]},
   "goal": {"figure": "bench_samples_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Towards Arithmetic-Centered Filter Design", "Hardware LTI filters computing just right"]}
 }

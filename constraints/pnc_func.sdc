@@ -69,7 +69,16 @@ set_max_delay 470 -ignore_clock_latency -from [get_ports aresetn]
 set_false_path -hold -from [get_ports aresetn]
 
 # Scan ports
-# The chains are only shifted in shift mode. With scan_en held at 0, scan_in reaches no capture
-# and scan_out carries no functional data, so neither is timed here.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains shift only in shift mode, but the scan ports stay timed here with the sample ports'
+# budget, so that no endpoint is left unconstrained and no exception is needed. Chains 0 to 6 run
+# on clk and chain 7 on aclk.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_arrival -max 350 $core_scan_in
+set_input_delay {*}$core_arrival -min 0 $core_scan_in
+set_output_delay {*}$core_arrival -max 350 $core_scan_out
+set_output_delay {*}$core_arrival -min 0 $core_scan_out
+set_input_delay {*}$axi_arrival -max 350 [get_ports {scan_in[7]}]
+set_input_delay {*}$axi_arrival -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$axi_arrival -max 350 [get_ports {scan_out[7]}]
+set_output_delay {*}$axi_arrival -min 0 [get_ports {scan_out[7]}]

@@ -526,8 +526,10 @@ registers at the ports arrive within 5% of the period of the mean. The buffer ma
 enough to meet their 50 ps hold without long buffer chains.
 
 Spare-cell groups fill at least 2% of standard-cell area, and every point of the core, macro
-interiors included, lies within 20 um of a group. About 75 groups are needed, two rows per band and
-four in each pin channel and spare column. A group holds NAND2, NOR2, AND2, OR2, XOR2, AOI22 and AO22
+interiors included, lies within 20 um of a group. The placed design (run place_first) has 86 groups of about 2 um2
+(2.4% of the standard-cell area with scan), in rows across both bands and in columns down each pin
+channel and spare column. The groups in the pin channels stand against the macro edges so that they
+reach the macro interiors. A group holds NAND2, NOR2, AND2, OR2, XOR2, AOI22 and AO22
 gates (the kit has no 2-to-1 mux), inverters, a buffer, tie cells and one scan flop on a live ``clk``
 leaf in a ``clk`` chain. Groups near the smoother and near the status registers must together offer at
 least 30 and 10 gates within 20 um.

@@ -226,8 +226,8 @@ for {set x [um [$core xMin]]} {$x <= [um [$core xMax]]} {set x [expr {$x + 1.0}]
   }
 }
 set worst [expr {sqrt($worst)}]
-puts [format "pnc: farthest core point from a spare group is %.1f um, at %s" $worst $worst_point]
-if {$worst > $spare_reach} { fail [format "core point %s is %.1f um from the nearest spare group" $worst_point $worst] }
+puts [format "pnc: farthest core point from a spare group is %.1f um, at (%.1f, %.1f)" $worst {*}$worst_point]
+if {$worst > $spare_reach} { fail [format "core point (%.1f, %.1f) is %.1f um from the nearest spare group" {*}$worst_point $worst] }
 
 foreach {label pattern needed} [list smoother $smoother_pattern $smoother_spare_gates status $status_pattern $status_spare_gates] {
   set members [find_insts $pattern]

@@ -4,7 +4,9 @@ source [file dirname [info script]]/common.tcl
 open_stage $out_dir/4_repair.odb
 
 # Legalize and improve
-detailed_placement
+# Repeaters that repair puts on long nets across the macro row can land mid-macro, up to 42 um
+# (156 rows) from the nearest row, so the vertical reach is raised to 200 rows.
+detailed_placement -max_displacement {500 200}
 improve_placement
 optimize_mirroring
 
@@ -12,7 +14,7 @@ optimize_mirroring
 # Legalization moves some drivers away from their loads, so the worst paths are repaired once more.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-detailed_placement
+detailed_placement -max_displacement {500 200}
 check_placement -verbose
 
 # Connect the supplies of new buffers

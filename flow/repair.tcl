@@ -1,7 +1,7 @@
 # pnc timing repair after global placement
 
 source [file dirname [info script]]/common.tcl
-open_stage $out_dir/4_global.odb
+open_stage $out_dir/4_stitch.odb
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

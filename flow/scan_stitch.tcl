@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 if {[info exists ::env(PNC_THREADS)]} { set_thread_count $::env(PNC_THREADS) }
-open_stage $out_dir/4_place.odb
+open_stage $out_dir/4_global.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -52,3 +52,16 @@ reason = "scan flops and chains are added after synthesis by the flow's scan sta
 
 [power]
 workload = "test=workload"
+
+# scan ports in function
+# The chains shift only in shift mode, but the scan ports stay timed in func with the sample ports'
+# budget, so that the scan inputs and outputs are not left unconstrained there.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.35]

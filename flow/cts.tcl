@@ -1,0 +1,151 @@
+# pnc clock trees
+
+source [file dirname [info script]]/corners.tcl
+open_corners $out_dir/4_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tree_buffer BUFx12_ASAP7_75t_L
+
+# Drive the feed with another cell
+# The tree builder skips a net whose driver is one of its own buffers.
+set feed_buffer BUFx16f_ASAP7_75t_L
+
+# Detach the macros' clock pins
+# The tree builder would give the macros a tree of their own, clocked well before the registers,
+# so they are hung on the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  lappend macro_clocks $iterm
+  $iterm disconnect
+}
+puts "pnc: [llength $macro_clocks] macro clock pins detached"
+
+# Place the clk root in the north band above the middle of the macro row
+# The centre of the core lies inside the macro row, and the port is on the west edge of the south
+# band, so repeaters carry clk east along the south band and then north over the middle column.
+set row_top [expr {[[[lindex [find_insts $buffer_macro_pattern] 0] getBBox] yMax] / double($dbu)}]
+set middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2.0 / $dbu}]
+set root_y [expr {$row_top + $macro_halo_y + 1.0}]
+set port_y [expr {[[[$block findBTerm clk] getBBox] yMin] / double($dbu)}]
+insert_buffer -net clk -buffer_cell $feed_buffer -location [list [expr {$middle + $column_width * 2}] $root_y] \
+  -buffer_name clk_root -net_name clk_trunk
+set repeater 0
+foreach x [list [expr {$middle - 10.0}] [expr {$middle * 0.62}] [expr {$middle * 0.3}]] {
+  insert_buffer -net clk -buffer_cell $feed_buffer -location [list $x $port_y] \
+    -buffer_name clk_feed_$repeater -net_name clk_feed_$repeater
+  incr repeater
+}
+
+# insert_buffer appends a number to the names it is given, so the root is found by pattern.
+set root [lindex [find_insts {^clk_root}] 0]
+set trunk [[[$root findITerm Y] getNet] getName]
+
+# Build the trees
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
+  -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hang each macro clock pin on the net above its nearest ungated leaf buffer
+# One buffer stage ahead of the registers gives the macros' inputs most of their 50 ps of hold.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf*_${trunk}_regs [$inst getName]]} continue
+  set drives_registers 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} { set drives_registers 1; break }
+  }
+  if {$drives_registers} { lappend leaves $inst }
+}
+foreach iterm $macro_clocks {
+  set box [$iterm getBBox]
+  set nearest ""
+  set best 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$distance < $best} { set best $distance; set nearest $leaf }
+  }
+  set net [[$nearest findITerm A] getNet]
+  $iterm connect $net
+  puts [format "pnc: %s/clk on %s, %.1f um from leaf %s" [[$iterm getInst] getName] [$net getName] \
+    [expr {$best / double($dbu)}] [$nearest getName]]
+}
+
+# Legalize the tree
+# The H-tree puts some branch buffers over the macro row, up to 42 um (156 rows) from a free row.
+detailed_placement -max_displacement {500 200}
+estimate_parasitics -placement
+
+# Balance aclk to clk with a delay chain at the aclk root
+# Each latency measure times the whole design, so the chain is sized from one trial buffer.
+proc insert_delay {count} {
+  global block dbu
+  set x [expr {[[[$block findBTerm aclk] getBBox] xMax] / double($dbu) + 3.0}]
+  set y [expr {[[[$block findBTerm aclk] getBBox] yMin] / double($dbu)}]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -net aclk -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name aclk_delay -net_name aclk_delay
+  }
+  estimate_parasitics -placement
+}
+proc clock_gap {} {
+  global clk_means
+  lassign [::clock_arrival::measure aclk] name pins aclk_means
+  return [sta::time_sta_ui [expr {[dict get $clk_means slow] - [dict get $aclk_means slow]}]]
+}
+lassign [::clock_arrival::measure clk] name pins clk_means
+set gap_before [clock_gap]
+insert_delay 1
+set gap [clock_gap]
+set step [expr {max(5.0, $gap_before - $gap)}]
+set count [expr {int(round($gap / $step))}]
+if {$count > 0} {
+  insert_delay $count
+  set gap [clock_gap]
+}
+puts [format "pnc: aclk delayed by %d buffers of %.1f ps, %.1f ps behind clk at the slow corner (%.1f before)" \
+  [expr {$count + 1}] $step $gap $gap_before]
+
+# Legalize the delay chain
+detailed_placement -max_displacement {500 200}
+estimate_parasitics -placement
+report_corners 5_cts_tree
+
+# Rebase the port budgets on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(PNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# Repair hold at both corners, shift paths included
+# Freeing scan_en times the scan inputs too, so one pass covers both modes. The pass is capped
+# and may stop short, so that the stage still reports what is left.
+free_scan_enable
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose} message]} {
+  puts "pnc: hold repair stopped: $message"
+}
+read_sdc $::env(PNC_SDC)
+estimate_parasitics -placement
+
+# Legalize and connect the new cells
+detailed_placement -max_displacement {500 200}
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+report_corners 5_cts
+# Report hold on the shift paths
+free_scan_enable
+foreach corner {slow fast} {
+  puts [format "pnc: 5_cts %s hold WNS with scan_en free %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+}
+
+save_stage 5_cts

@@ -1,0 +1,28 @@
+# pnc global routing
+
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
+open_corners $out_dir/5_cts.odb
+set_propagated_clock [all_clocks]
+
+# Route signals on M2 to M7 and clocks from M4
+# The clock tree was built against M5 wire, so its nets stay on the lower-resistance layers.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# Route
+file mkdir $out_dir/reports
+global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/6_groute.congestion.rpt -verbose
+
+# Judge timing on the routed estimate
+estimate_parasitics -global_routing
+report_corners 6_groute
+
+# Report hold on the shift paths
+free_scan_enable
+foreach corner {slow fast} {
+  puts [format "pnc: 6_groute %s hold WNS with scan_en free %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+}
+
+save_stage 6_groute

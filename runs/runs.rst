@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Figures are at SS with OCV derates and the
+uncertainty. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+   * - synth_first
+     - ac40abd
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6,349 um2, 50,262 cells
+   * - place_first (unstitched)
+     - f7380ad
+     - detailed placement
+     - +15.9 ps
+     - 0
+     - -
+     - -
+     - -
+     - 6,878 um2 at floorplan, 52,398 cells
+   * - place_first (stitched)
+     - this record's commit
+     - detailed placement
+     - +11.0 ps
+     - 0
+     - not judged (ideal clocks)
+     - -
+     - -
+     - 52,444 cells
+
+Records: ``synth_first.rst``, ``place_first.rst``.

@@ -53,10 +53,13 @@ Timing
      - +20.3 ps
      - 0
    * - 4_place
-     - +11.0 ps (``host_in[334]`` to ``u_host/north_stage[334]``)
+     - +3.1 ps (``scan_in[0]`` to the first flop of chain 0, ``spare_44_17``)
      - 0
 
-The worst register paths are the first multiply stage of each derotator, from a table register
+These are the figures after the scan ports were given the sample ports' budget in ``func``
+(commit 1d5d807). The worst path is the unbuffered scan input of chain 0, which runs from the west
+edge to a spare flop, and the next are the host bus inputs at +11.0 ps (``host_in[102]`` to
+``u_host/north_stage[102]``). The worst register paths are the first multiply stage of each derotator, from a table register
 (``u_table1/cosine[5]``) through a fanout of 20 to 40 to the partial-product adders, at +19.9 ps.
 Detailed placement first failed with DPL-0036 on five repeaters that repair had put on long scan
 nets across the macro row, up to 42 um from the nearest row. Its vertical reach is now 200 rows.
@@ -68,6 +71,8 @@ What is open
   of the two bands, while the plan keeps each lane beside its channel. A region per lane made the
   placer put cells over the macros (-454 ps), so it was dropped. Global routing must show whether
   the east clusters overflow.
-* Hold is not judged before the clock tree. ``test_mode`` and ``scan_en`` have no port buffer yet,
+* Hold is not judged before the clock tree. With ideal clocks, ``scan_in[7]`` reaches its first flop
+  6.6 ps inside the hold window, since the scan inputs got no port buffer (port buffering runs before
+  stitching gives them loads). ``test_mode`` and ``scan_en`` have no port buffer yet,
   because ``buffer_ports`` skips inputs under case analysis.
 * The spare reach margin is only 0.1 um.

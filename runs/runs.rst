@@ -35,13 +35,13 @@ uncertainty. A dash means the stage was not reached.
      - -
      - 6,878 um2 at floorplan, 52,398 cells
    * - place_first (stitched)
-     - this record's commit
+     - 1d5d807
      - detailed placement
-     - +11.0 ps
+     - +3.1 ps
      - 0
      - not judged (ideal clocks)
      - -
      - -
-     - 52,444 cells
+     - 7,367 um2 placed, 52,451 cells
 
 Records: ``synth_first.rst``, ``place_first.rst``.

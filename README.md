@@ -9,8 +9,9 @@ nine SRAMs.
 
 ![Placed pnc](runs/place_first.png)
 
-The block is **not signed off**. It has been taken through detailed placement; clock trees,
-routing, GDS and the whole sign-off run are the next work. The table gives each target against the
+The block is **not signed off**. It has been taken through detailed placement with its scan chains
+stitched. Clock trees, routing, GDS and the whole sign-off run are the next work, and `make signoff`
+fails until they exist. The table gives each target against the
 latest measured figure, with the commit and run that produced it.
 
 | Target | Limit | Measured | Commit, run |
@@ -21,11 +22,13 @@ latest measured figure, with the commit and run that produced it.
 | Line and branch coverage | 90% each | 100% and 99.2% | 4613661, `signoff --only coverage` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 4613661, `signoff --only mutants` |
 | Cells at synthesis (`TABLE_DEPTH` 256) | about 50,000 | 50,262 | ac40abd, runs/synth_first.rst |
-| Setup slack at placement, SS with OCV | no worse than -47 ps | +15.9 ps | f7380ad, runs/place_first.rst |
+| Setup slack at placement, SS with OCV | no worse than -47 ps | +3.1 ps (`scan_in[0]`), +11.0 ps on function ports and registers | 1d5d807, runs/place_first.rst |
 | Setup and hold in every mode, SS and FF, extracted | no negative slack | not run yet | |
-| Utilization at floorplan | 52% | 52.1% | f7380ad, runs/place_first.rst |
-| SLVT share | at most 35% of cells | 0.1% at placement | f7380ad, runs/place_first.rst |
-| Spare cells | at least 2% of cell area | 2.44% (86 groups) | f7380ad, runs/place_first.rst |
+| Utilization at floorplan, and placed | 52% at floorplan | 52.1%, and 53.0% placed | 1d5d807, runs/place_first.rst |
+| SLVT share | at most 35% of cells | 0.2% at placement | 1d5d807, runs/place_first.rst |
+| Spare cells | at least 2% of cell area, every point within 20 um | 2.39% (86 groups), farthest point 19.9 um | 1d5d807, runs/place_first.rst |
+| Scan shift through every chain | all 8 chains | 8 of 8 (7 x 1,050 and 1 x 77 flops) | 2b668a5, tests/scan on the stitched netlist |
+| No control output unknown after reset (Icarus) | none | none | 2b668a5, `make xcheck` |
 | Static IR drop per rail | at most 3% | not run yet | |
 | DRC, LVS, antennas | clean | not run yet | |
 
@@ -37,11 +40,13 @@ sign-off tool. Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants under `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan target check |
+| `make ci` | the test command: bench, coverage and mutants under `signoff`, the vector and error-analysis checks, the flow through detailed placement with the constraint, macro and supply checks at global placement, `signoff --early` on the placed database, and the own checks, each also on its bad input. It takes about 30 minutes, over the 20 minutes aimed at, because synthesis and global placement alone take about 12 |
 | `make place` | synthesis and the own stages through detailed placement, into `build/pnc/` |
 | `make bench` | the testbench's runs on the RTL under `signoff` |
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make check-layout` | holds the placed database to the floorplan and scan targets |
+| `make scan-sim`, `make xcheck`, `make slvt` | the scan shift simulation, the four-state reset simulation and the SLVT share |
+| `make picture` | draws a stage database as a PNG |
 
 `build/` may be a link to a larger disk. Each stage is redone when the content of its inputs changes.
 

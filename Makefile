@@ -132,7 +132,7 @@ $(OUT)/6_groute.odb: $(STAMPS)/groute.hash
 	@sed -n '/^Layer .*Resource/,/^Total/p' $(OUT)/logs/6_groute.log | tee $(OUT)/reports/6_groute.overflow.txt
 	@grep "^pnc: 6_groute " $(OUT)/logs/6_groute.log
 	openroad -python -no_splash -exit flow/congestion.py $(OUT)/6_groute.odb $(OUT)/reports/6_groute.congestion.png \
-	  | tee $(OUT)/reports/6_groute.demand.txt
+	  2> $(OUT)/logs/6_congestion.log | grep -v "^swig/python" | tee $(OUT)/reports/6_groute.demand.txt
 
 # CI: the flow through global placement and stitching, its constraints, macros and supplies
 flow-ci: $(OUT)/4_stitch.odb

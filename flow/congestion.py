@@ -15,13 +15,14 @@ block = design.getBlock()
 die = block.getDieArea()
 dbu = block.getDbUnitsPerMicron()
 
-# Take the gcell size from the smallest guide
+# Take the router's gcell size
 guides = []
 for net in block.getNets():
     for guide in net.getGuides():
         guides.append((guide.getLayer(), guide.getBox()))
 print(f"congestion: {len(guides)} route guides from {database_path}")
-gcell = min(min(box.dx(), box.dy()) for _, box in guides)
+grid = block.getGCellGrid().getGridX()
+gcell = grid[1] - grid[0]
 columns = die.dx() // gcell + 1
 rows = die.dy() // gcell + 1
 

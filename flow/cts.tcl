@@ -80,6 +80,40 @@ foreach iterm $macro_clocks {
 detailed_placement -max_displacement {500 200}
 estimate_parasitics -placement
 
+# Delay each clock gate to the ungated tree
+# The builder hangs the clock gates on a shallow tree of their own, so gated registers arrive
+# about 100 ps before the others and their scan inputs miss hold. Buffers ahead of each gate's
+# clock pin make up the measured gap, one per 24 ps.
+set gates {}
+foreach inst [find_insts {u_icg$}] {
+  lappend gates [$inst getName] [get_full_name [get_nets -of_objects [get_pins [$inst getName]/GCLK]]]
+}
+set gated {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  if {$clock ne "clk"} continue
+  dict for {pin corners} $pins {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set tree ungated
+    foreach {gate gate_net} $gates {
+      if {[string first $gate_net $net] >= 0} { set tree $gate; break }
+    }
+    dict lappend gated $tree [dict get $corners slow]
+  }
+}
+set reference [expr {[tcl::mathop::+ {*}[dict get $gated ungated]] / [llength [dict get $gated ungated]]}]
+set added 0
+dict for {gate times} $gated {
+  if {$gate eq "ungated"} continue
+  set gap [sta::time_sta_ui [expr {$reference - [tcl::mathop::+ {*}$times] / [llength $times]}]]
+  for {set i 0} {$i < int(round($gap / 24.0))} {incr i} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $gate/CLK] -buffer_name gate_delay
+    incr added
+  }
+}
+puts "pnc: $added delay buffers ahead of [expr {[dict size $gated] - 1}] clock gates"
+detailed_placement -max_displacement {500 200}
+estimate_parasitics -placement
+
 # Balance aclk to clk with a delay chain at the aclk root
 # Each latency measure times the whole design, so the chain is sized from one trial buffer.
 proc insert_delay {count} {

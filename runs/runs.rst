@@ -44,4 +44,14 @@ uncertainty. A dash means the stage was not reached.
      - -
      - 7,367 um2 placed, 52,451 cells
 
-Records: ``synth_first.rst``, ``place_first.rst``.
+   * - groute_first
+     - this record's commit
+     - global route
+     - -17.2 ps
+     - -240.3 ps
+     - -83.5 ps (SS), -81.6 ps (FF)
+     - 0
+     - -
+     - -
+
+Records: ``synth_first.rst``, ``place_first.rst``, ``groute_first.rst``.

@@ -9,9 +9,9 @@ nine SRAMs.
 
 ![Placed pnc](runs/place_first.png)
 
-The block is **not signed off**. It has been taken through detailed placement with its scan chains
-stitched. Clock trees, routing, GDS and the whole sign-off run are the next work, and `make signoff`
-fails until they exist. The table gives each target against the
+The block is **not signed off**. It has been taken through clock tree synthesis and global routing
+with its scan chains stitched. Hold is not closed yet, so detailed routing, GDS and the whole
+sign-off run are the next work, and `make signoff` fails until they exist. The table gives each target against the
 latest measured figure, with the commit and run that produced it.
 
 | Target | Limit | Measured | Commit, run |
@@ -23,6 +23,9 @@ latest measured figure, with the commit and run that produced it.
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 4613661, `signoff --only mutants` |
 | Cells at synthesis (`TABLE_DEPTH` 256) | about 50,000 | 50,262 | ac40abd, runs/synth_first.rst |
 | Setup slack at placement, SS with OCV | no worse than -47 ps | +3.1 ps (`scan_in[0]`), +11.0 ps on function ports and registers | 1d5d807, runs/place_first.rst |
+| Setup and hold at global route, after the clock tree | no negative slack | setup -17.2 ps (SS), hold -83.5 ps (SS) and -81.6 ps (FF) | 584847a, runs/groute_first.rst |
+| Global route overflow | none | 0 on every layer | 584847a, runs/groute_first.rst |
+| Port registers from their mean clock arrival | within 5% of the period | 4.5% (SS), 3.3% (FF) | 584847a, runs/groute_first.rst |
 | Setup and hold in every mode, SS and FF, extracted | no negative slack | not run yet | |
 | Utilization at floorplan, and placed | 52% at floorplan | 52.1%, and 53.0% placed | 1d5d807, runs/place_first.rst |
 | SLVT share | at most 35% of cells | 0.2% at placement | 1d5d807, runs/place_first.rst |
@@ -67,6 +70,6 @@ sign-off tool. Nothing else is fetched.
 
 ## Open items
 
-The main ones are the clock trees, routing, fill and GDS, the whole sign-off run in both modes, the
-stitched scan chains and their shift simulation, and the metal-only revisions. `runs/runs.rst` lists
+The main ones are hold closure after the clock tree, detailed routing, fill and GDS, the whole
+sign-off run in both modes, the RTL freeze, and the metal-only revisions. `runs/runs.rst` lists
 what has run so far.

@@ -118,7 +118,7 @@ $(OUT)/4_place.odb: $(STAMPS)/place.hash
 CORNERS_TCL := flow/corners.tcl
 cts: $(OUT)/5_cts.odb
 $(STAMPS)/cts.hash: $(OUT)/4_place.odb FORCE
-	$(call hash_stamp,$(OUT)/4_place.odb flow/cts.tcl $(CORNERS_TCL) $(COMMON))
+	$(call hash_stamp,$(OUT)/4_place.odb $(OUT)/scan_chains.txt flow/cts.tcl flow/scan_order.tcl $(CORNERS_TCL) $(COMMON))
 $(OUT)/5_cts.odb: $(STAMPS)/cts.hash
 	$(call run_stage,cts,5_cts)
 	@grep "^pnc: 5_cts " $(OUT)/logs/5_cts.log
@@ -151,19 +151,31 @@ $(STAMPS)/final.hash: $(OUT)/6_route.odb FORCE
 $(OUT)/6_final.odb: $(STAMPS)/final.hash
 	$(call run_stage,finish,6_final)
 $(OUT)/6_final.gds: $(OUT)/6_final.odb
-	@mkdir -p $(OUT)/gds
-	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(OUT)/gds/tech.lef
+	$(call stream_gds,$(OUT))
+
+# Stream FOLDER/6_final.def to FOLDER/6_final.gds
+define stream_gds
+	@mkdir -p $(1)/gds $(OUT)/logs
+	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(1)/gds/tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  --output $(OUT)/gds/pnc.lyt --reference-dir $(abspath $(OUT)) --lef-files $(abspath $(OUT))/gds/tech.lef \
+	  --output $(1)/gds/pnc.lyt --reference-dir $(abspath $(1)) --lef-files $(abspath $(1))/gds/tech.lef \
 	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-	    fakeram7_256x256.lef fakeram7_128x64.lef) > $(OUT)/logs/6_gds.log 2>&1
-	@start=$$(date +%s); cd $(OUT) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pnc -rd in_def=6_final.def \
+	    fakeram7_256x256.lef fakeram7_128x64.lef) > $(1)/gds/stream.log 2>&1
+	@start=$$(date +%s); cd $(1) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pnc -rd in_def=6_final.def \
 	  -rd in_files="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  -rd seal_file="" -rd out_file=6_final.gds -rd tech_file=gds/pnc.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py >> logs/6_gds.log 2>&1 || { tail -20 logs/6_gds.log; exit 1; }; \
-	echo "6_gds $$(( $$(date +%s) - start ))" >> logs/times.txt
-	@grep -i "error\|warn" $(OUT)/logs/6_gds.log | head -20 || true
-	@echo "pnc: wrote $(OUT)/6_final.gds"
+	  -r $(FLOW_HOME)/util/def2stream.py >> gds/stream.log 2>&1 || { tail -20 gds/stream.log; exit 1; }; \
+	echo "6_gds $$(( $$(date +%s) - start ))" >> $(abspath $(OUT))/logs/times.txt
+	@grep -i "error\|warn" $(1)/gds/stream.log | head -20 || true
+	@echo "pnc: wrote $(1)/6_final.gds"
+endef
+
+# The power grid alone, filled and streamed, through the kit's DRC deck
+.PHONY: grid-check
+grid-check: $(OUT)/3_pdn.odb
+	PNC_OUT=$(OUT) PNC_SDC=$(SDC_FUNC) $(OPENROAD) flow/grid_check.tcl > $(OUT)/logs/grid_check.log 2>&1 || { tail -20 $(OUT)/logs/grid_check.log; exit 1; }
+	$(call stream_gds,$(OUT)/grid)
+	signoff run signoff/pnc.toml --only drc -D flow=$(OUT)/grid --out $(BUILD)/signoff/grid
 
 # CI: the flow through global placement and stitching, its constraints, macros and supplies
 flow-ci: $(OUT)/4_stitch.odb
@@ -173,12 +185,13 @@ flow-ci: $(OUT)/4_stitch.odb
 	  grep "^pnc:" $(OUT)/logs/flow_ci_$$(basename $$sdc .sdc).log; [ $$status -eq 0 ] || exit 1; \
 	done
 
-# Floorplan and scan targets on the placed design
-check-layout: $(OUT)/4_place.odb
-	@PNC_OUT=$(OUT) PNC_DB=$(OUT)/4_place.odb PNC_SDC=$(SDC_FUNC) $(OPENROAD) flow/check_layout.tcl
-
-# The same check on a database with a rotated macro and a pin on the wrong edge, which must fail
+# Floorplan and scan targets on a placed database (CHECK_DB)
 CHECK_DB ?= $(OUT)/4_place.odb
+check-layout: $(CHECK_DB)
+	@PNC_OUT=$(OUT) PNC_DB=$(CHECK_DB) PNC_SDC=$(SDC_FUNC) $(OPENROAD) flow/check_layout.tcl
+
+# The same check on a database with a rotated macro, a pin on the wrong edge and a narrower die,
+# which must fail
 check-layout-bad: $(CHECK_DB)
 	@PNC_OUT=$(OUT) PNC_DB=$(CHECK_DB) PNC_SDC=$(SDC_FUNC) PNC_DAMAGE=tests/cases/layout_bad.tcl \
 	  $(OPENROAD) flow/check_layout.tcl > $(OUT)/logs/check_layout_bad.log 2>&1; status=$$?; \
@@ -228,20 +241,26 @@ bench:
 	signoff run signoff/pnc.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # The checks of every landing
+# The function checks and the flow to global placement run side by side.
+.PHONY: ci-function ci-flow
 ci:
-	signoff run signoff/pnc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
-	$(MAKE) cases-check
-	$(MAKE) flow-ci
-	$(MAKE) place
-	signoff run signoff/pnc.toml --early $(OUT)/4_place.odb --out $(BUILD)/signoff/early
-	$(MAKE) check-layout check-layout-bad
-	$(MAKE) xcheck xcheck-bad slvt-bad
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
+	$(MAKE) --no-print-directory xcheck xcheck-bad slvt-bad
 	@echo "pnc: ci passed"
 	@echo "ci: 10 passed, 0 failed"
 
+ci-function:
+	signoff run signoff/pnc.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
+	$(MAKE) --no-print-directory cases-check
+
+ci-flow:
+	$(MAKE) --no-print-directory flow-ci
+	signoff run signoff/pnc.toml --early $(OUT)/4_stitch.odb --out $(BUILD)/signoff/early
+	$(MAKE) --no-print-directory check-layout check-layout-bad CHECK_DB=$(OUT)/4_stitch.odb
+
 # Own checks on the final database and netlist
 scan-sim-final: $(OUT)/6_final.odb
-	tests/scan/scan_shift.sh $(OUT)/6_final.v $(OUT)/scan_chains.txt
+	tests/scan/scan_shift.sh $(OUT)/6_final.v $(OUT)/5_scan_chains.txt
 
 slvt-final: $(OUT)/6_final.odb
 	openroad -python -no_splash tests/scan/check_slvt.py $(OUT)/6_final.odb
@@ -271,5 +290,19 @@ picture: $(PICTURE_DB)
 	@mkdir -p $(OUT)/reports
 	openroad -python -no_splash -exit flow/picture.py $(PICTURE_DB) $(OUT)/reports/$(basename $(notdir $(PICTURE_DB))).png
 
+# Wire model fitted to a routed run's extraction (CALIBRATE_DB, CALIBRATE_SPEF), and the model of
+# flow/settings.tcl compared with it
+CALIBRATE_DB ?= $(OUT)/6_final.odb
+CALIBRATE_SPEF ?= $(OUT)/views/pnc.spef
+.PHONY: calibrate-rc
+calibrate-rc:
+	@mkdir -p $(BUILD)/calibrate
+	PNC_OUT=$(BUILD)/calibrate PNC_SDC=$(SDC_FUNC) PNC_DB=$(CALIBRATE_DB) PNC_SPEF=$(CALIBRATE_SPEF) \
+	  PNC_WIRE_MODEL="$$(echo 'source flow/settings.tcl; puts "$$clock_wire_resistance $$clock_wire_capacitance $$signal_wire_resistance $$signal_wire_capacitance"' | FLOW_HOME=$(FLOW_HOME) tclsh)" \
+	  $(OPENROAD) flow/calibrate_rc.tcl | grep "^pnc:"
+
 # Hand-off views: LEF, Liberty at both corners, SPEF, SDC of both modes and the netlist
 include flow/views.mk
+
+# Base-layer XOR, spare-cell map and the hand-off package
+include flow/handoff.mk

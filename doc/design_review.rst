@@ -93,8 +93,9 @@ bench run or flow run that covers it. Bench runs are the ``+test=`` runs of ``tb
    * - R13
      - The core centre, planned as the clock root, lies inside a buffer macro
      - minor
-     - the root sits in the north band above the middle pin channel
-     - clock tree stage, not built yet
+     - the root sits in the north band right below the ``clk`` and ``aclk`` pins, which stand on the
+       north edge above the middle spare column
+     - the clock tree stage's report and the sign-off ``clocks`` check of run ``close_first``
    * - R14
      - With the window advance at 0 and ``TAG_OFFSET`` at 600, a missing measurement of ``k+3`` was
        noticed only at its window close (sample 6,080 from the start of ``k``), after output centre
@@ -117,3 +118,43 @@ bench run or flow run that covers it. Bench runs are the ``+test=`` runs of ``tb
      - each lane keeps two entries chosen by bit 0 of the symbol number and loads at centre ``k`` only
        the entry that carries ``k``
      - bench runs ``full_valid`` and ``long_prefix`` (short estimator latency)
+
+Review of the changed plan
+--------------------------
+
+The closure work changed the pin plan, the clock structure, the power grid and the placement of the
+AXI4-Lite response registers. The changed plan and its scripts were reviewed in the same way by a
+reader who had no part in them. It found the faults below and no fault in the fixed outline, the pin
+positions, the grid's via stacks and strap widths, the scan reordering, the hold cells and the spare
+rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - The step that moves tree buffers off the macros chose the macro again by x alone, and the
+       history macro shares x with the lane 3 east macro, so a buffer over the lane 3 macro with its
+       loads near y = 20 um could go to the north band (94 um more wire, about 21 ps)
+     - serious
+     - the move keeps the obstacle that the buffer overlaps
+     - the clock tree stage of run ``close_first`` (moved buffers and skew)
+   * - R18
+     - A tree buffer in a fenced spare column overlapped no macro, so it was left for the legalizer,
+       which moves it up to 44 um; moved buffers only went up or down
+     - minor
+     - spare columns count as obstacles, and each buffer goes to whichever band edge or free row
+       beside the obstacle lies nearest the centre of its loads
+     - the clock tree stage of run ``close_first``
+   * - R19
+     - The documents called the clock pins side by side (a host pin stands between them), gave 2 um
+       end columns (4.5 um in the fixed outline), and placed the register block at the west end
+     - minor
+     - the specification and integration notes now give the pin positions, column widths and the
+       placement of ``u_regs`` and its response registers
+     - the floorplan stage's pin report and ``make check-layout``

@@ -11,10 +11,12 @@ Placement
 ---------
 
 Place the block with its west edge towards the DDC and its east edge towards the FFTs. The sample
-inputs, the AXI4-Lite port, clocks, resets and test ports lie on the west edge, the sample outputs and
+inputs, the AXI4-Lite port, resets and test ports lie on the west edge, the sample outputs and
 the PTRS link on the east edge. The 384-bit host bus enters on the north edge and leaves on the
 south edge at the same x positions, over the middle of the block, so the precoder bus can pass the
-block in a straight line.
+block in a straight line. ``clk`` and ``aclk`` enter side by side on the north edge in the middle of
+the host bus, right above the block's clock root, so the chip's core clock and its divided clock
+arrive at one point.
 
 Clocks
 ------

@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - west
+     - north
      - core clock, 941.18 ps
    * - ``rst_n``
      - in
@@ -32,7 +32,7 @@ Ports
      - in
      - 1
      -
-     - west
+     - north
      - AXI4-Lite clock, ``clk`` divided by two, rising edges aligned
    * - ``aresetn``
      - in
@@ -284,8 +284,9 @@ Registers
      - RW1C
      - 0
      - sticky flags, each cleared by writing 1: [0] late measurement, [1] duplicate measurement,
-       [2] missing measurement, [3] low-quality measurement, [4] reserved for the metal-only
-       revision, reads 0
+       [2] missing measurement, [3] low-quality measurement, [4] late phase, set when a lane
+       reaches a centre with its entry missing (revision ``pnc_eco2``, reserved and read as 0 in
+       ``pnc`` and ``pnc_eco1``)
    * - 0x010
      - ``LATE_COUNT``
      - RO

@@ -481,13 +481,15 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle with the long side east-west, sized for 52% utilization of standard
-cells with scan and macros over the core area. The eight buffer macros (33.25 x 84 um) form one row
+cells with scan and macros over the core area by the first synthesis. It was fixed at RTL freeze at a
+die of 341.28 x 170.64 um and a core of 336.96 x 168.48 um, so utilization is now a measured figure. The eight buffer macros (33.25 x 84 um) form one row
 across the middle of the core, as four facing pairs from lane 0 in the west to lane 3 in the east.
 In each pair the west macro is mirrored (MY) so that its pins face east, the east macro is R0 with
 its pins facing west, and a pin channel of 12 to 14 um lies between them. Each bit's gather flop and
 read select then sit between its two pins. The channel holds the lane's gather register, read word
-register, serializer and the macro hold buffers. A spare column about 2 um wide lies between
-back-to-back pairs and between each end macro and the core edge, for spare groups and taps.
+register, serializer and the macro hold buffers. A spare column 2 um wide lies between back-to-back
+pairs, and one of about 4.5 um between each end macro and the core edge, for spare groups and taps.
+In the fixed outline the channels take their largest width, 14 um.
 
 The row needs ``266 + 4c + 5s`` um of core width for channels of ``c`` um and columns of ``s`` um,
 324 um at ``c = 12`` and ``s = 2``. At 52% utilization that needs at least 4,590 um2 of standard
@@ -501,10 +503,11 @@ cells, which the first synthesis checks before the outline is fixed.
    * - Pin channel of pair ``s``
      - gather register, read word register, serializer, address and control registers of lane ``s``
    * - North band
-     - host stage 1 along the north edge, tables, interpolators and derotators of lanes 0 and 1
+     - host stage 1 along the north edge, tables, interpolators and derotators of lanes 0 and 1,
+       the configuration and status registers
    * - South band
-     - host stage 2 along the south edge, lanes 2 and 3 likewise, AXI4-Lite and registers at the
-       west end
+     - host stage 2 along the south edge, lanes 2 and 3 likewise, the AXI4-Lite logic and the
+       response data registers at the west end
    * - East end of a band
      - smoother, the 128x64 macro with its pins facing the smoother, PTRS ingest, output registers
    * - West end of a band
@@ -514,21 +517,36 @@ The host bus pins lie at matching positions on the north and south edges over th
 Each bit runs straight down over the macro row on M5 and M7, which the macros leave free, with
 repeaters only in the bands. Lane streams cross the bands east-west on M4 and M6.
 
-The power grid uses M1 and M2 rails, M5 and M6 straps, and a top mesh on M8 and M9 that carries the
-block's supply pins. M5 straps cross every macro and drop to its M4 supply pins. Signals use M1 to M7.
+The power grid uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps of 0.544 um and
+a top mesh of 1.6 um straps on M8 and M9 that carries the block's supply pins, all three at a
+21.6 um pitch. Each via stack climbs one strap layer at a time, so every cut lands inside a strap
+of legal width. M5 straps cross every macro and drop to its M4 supply pins. Signals use M1 to M7.
 The static IR drop must stay at or under 3% per rail with 4.5 mW for each 256x256 macro and 1.0 mW
 for the 128x64. At the chip level the drop of the block and that of the chip grid add, so the chip
 budget must leave the block its 3%.
 
-The ``clk`` tree starts from a root in the north band above the middle pin channel, because the centre
-of the core lies inside a macro. Its trunk reaches both bands and every pin channel, so that the
-registers at the ports arrive within 5% of the period of the mean. The buffer macros are clocked early
-enough to meet their 50 ps hold without long buffer chains.
+The ``clk`` and ``aclk`` pins stand on the north edge in the middle of the host bus, one host pin
+apart, and the ``clk`` tree starts from a root in the north band right below them, because the centre
+of the core lies in the middle spare column between two macros. Its trunk reaches both bands and every pin channel, so that the registers at the
+ports arrive within 5% of the period of the mean. Tree buffers that the builder puts over a macro are
+moved to whichever band edge or free row beside the obstacle lies nearest the centre of their loads,
+and tree buffers in a spare column likewise. The buffer macros hang on the register
+tree one buffer ahead of the registers, so they are clocked early enough to meet their 50 ps hold
+without long buffer chains. The ``aclk`` wire from the north edge to the AXI4-Lite logic at the west
+end of the south band, and a delay chain at its pin, bring ``aclk`` to the ``clk`` mean at the
+crossing registers. The register block ``u_regs`` sits where the placer puts it, near the smoother
+and the status sources in the north band, but its 32 response data registers (``clk``) and the gates
+that feed only them are placed beside the AXI4-Lite logic, so that the crossing paths stay short and
+the long wire is a ``clk`` to ``clk`` path.
+
+After the tree is built, each scan chain keeps its flops but is reordered by clock leaf and location,
+starting at the flop nearest its scan input and ending on the flop that stitching chose, which is
+never a synchronizer's first stage. Every scan input has a port buffer.
 
 Spare-cell groups fill at least 2% of standard-cell area, and every point of the core, macro
-interiors included, lies within 20 um of a group. The placed design (run place_first) has 86 groups of about 2 um2
-(2.4% of the standard-cell area with scan), in rows across both bands and in columns down each pin
-channel and spare column. The groups in the pin channels stand against the macro edges so that they
+interiors included, lies within 20 um of a group. The flow places 106 groups of about 2 um2, in three
+rows across each band and in columns down each pin channel and spare column, so that the share
+stays above 2% after the tree and hold repair have added their cells. The groups in the pin channels stand against the macro edges so that they
 reach the macro interiors. A group holds NAND2, NOR2, AND2, OR2, XOR2, AOI22 and AO22
 gates (the kit has no 2-to-1 mux), inverters, a buffer, tie cells and one scan flop on a live ``clk``
 leaf in a ``clk`` chain. Groups near the smoother and near the status registers must together offer at
@@ -540,12 +558,68 @@ Spare cells are LVT.
 Metal-only revisions
 --------------------
 
-The base revision carries what each later change taps.
+Two revisions follow the base with changes in metal only. The base revision ``pnc`` ships without
+either change, ``pnc_eco1`` carries change 1, and ``pnc_eco2`` carries changes 1 and 2. Everything
+else in this document holds for all three.
 
-* Change 1 (skip a low-quality measurement and force the slope across it to zero) uses the quality
-  bit stored in each forward-state word, the registered quality bit of the current forward update
-  beside its single update enable, and the two quality bits registered beside each lane's slope load.
-  Each lane's accumulator advance has a single enable net.
-* Change 2 (a sticky status bit set when a lane reaches a centre before its phase is ready) uses each
-  lane's hold net. Bit 4 of ``STATUS`` is reserved for it, reads as zero and has its write-one-to-clear
-  decode. The new flop is a spare on a ``clk`` leaf, and a set wins over a clear in the same cycle.
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Low-quality measurement
+     - ``STATUS`` bit 4
+   * - ``pnc``
+     - used like any other
+     - reserved, reads as zero
+   * - ``pnc_eco1``
+     - skipped, slopes across it held at zero
+     - reserved, reads as zero
+   * - ``pnc_eco2``
+     - skipped, slopes across it held at zero
+     - late phase
+
+The base carries what each change taps. Each forward-state word stores its measurement's quality
+bit, the forward update registers the current measurement's bit beside its single update enable,
+and each lane registers the two quality bits of its slope beside the slope load. Each lane's
+accumulator advance has a single enable net, and each lane's hold condition is a net of its own.
+Bit 4 of ``STATUS`` has its write-one-to-clear decode in the base.
+
+Low-quality skip (change 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An accepted measurement with its quality bit low is skipped by the forward filter. Its subarray's
+state is updated as for a missing measurement (``t' = t + w`` and ``w' = w``), and a subarray that
+has no state yet stays uninitialised. The forward-state word still stores the quality bit as 0, with
+"a measurement was used" at 0. The measurement is written to the history, counted in
+``LOW_QUALITY_COUNT`` and flagged in ``STATUS`` bit 3 as in the base, and it is not counted as
+missing. A prediction for a missing measurement keeps its quality bit at 1.
+
+The interpolation holds the phase still across a slope that spans a skipped measurement. From the
+centre of ``k`` to the centre of ``k+1`` the accumulator advances only when both quality bits of the
+loaded entry, those of symbols ``k`` and ``k+1``, are 1. Otherwise every sample of that stretch is
+rotated by ``PHI(k)``, which is a slope of zero. The load at a centre is the same as in the base, and
+at a centre with its entry missing the accumulator goes on with the old slope only when both of the
+old entry's bits are 1. ``SLOPE_QUALITY`` reports the bits that make this choice. After reset the
+bits are 0, and the accumulator stays at zero until the first load as in the base.
+
+The change gates the update enable with the registered quality bit and each lane's advance enable
+with its two slope bits, which is about 10 gates.
+
+Late-phase flag (change 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS`` bit 4 is set when a lane reaches a centre with that symbol's entry missing, the hold
+condition of the interpolation, in any of the four lanes. Within the framing and latency rules of
+this document the flag stays clear, also when every measurement arrives at the latest time that the
+deadline allows. It is set when a phase comes too late or is lost, for example when start marks come
+so close together that a newer entry replaces the one of a centre before the centre is reached.
+
+The flag is sticky. A write with bit 4 set clears it, and a core reset clears it. When a hold and a
+write that clears the flag fall in the same ``clk`` cycle, the set wins and the flag stays set. The
+flag has no counter. It is a spare flop on a ``clk`` leaf, outside the clock gate of the other status
+flags, with about 8 gates for the OR of the four hold nets, the clear and the read.
+
+The testbench of each revision runs the base runs with vectors from the revision's model, and adds
+the run ``quality`` (both revisions) and the run ``late_phase`` (``pnc_eco2``). The run
+``late_phase`` breaks the framing rule on purpose with symbols of 601 samples to make the lanes lose
+their entries.

@@ -27,18 +27,32 @@ proc is_fill {master} {
 }
 
 # Outline
+# The outline is fixed since RTL freeze, so the die and core must match it exactly.
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [um [$die dx]]
-set die_height [um [$die dy]]
-puts [format "pnc: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height [um [$core dx]] [um [$core dy]]]
-if {abs($die_width / $die_height - $aspect_ratio) > 0.01} {
-  fail [format "outline is %.3f:1, not %.1f:1 with the long side east-west" [expr {$die_width / $die_height}] $aspect_ratio]
+set measured_width [um [$die dx]]
+set measured_height [um [$die dy]]
+puts [format "pnc: die %.2f x %.2f um, core %.2f x %.2f um" $measured_width $measured_height [um [$core dx]] [um [$core dy]]]
+if {abs($measured_width / $measured_height - $aspect_ratio) > 0.01} {
+  fail [format "outline is %.3f:1, not %.1f:1 with the long side east-west" [expr {$measured_width / $measured_height}] $aspect_ratio]
+}
+set core_expected [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+set die_measured [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_measured [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+foreach what {die core} expected [list [list 0 0 $die_width $die_height] $core_expected] \
+    measured [list $die_measured $core_measured] {
+  foreach a $expected b $measured {
+    if {abs($a - $b) > 0.0005} {
+      fail [format "%s is %s um, not the frozen %s um" $what [join [lmap v $measured {format %.3f $v}] " "] \
+        [join [lmap v $expected {format %.3f $v}] " "]]
+      break
+    }
+  }
 }
 
 # Utilization
-# The outline is sized for the target from the synthesized netlist. Taps, port buffers, spares and
-# repair then add to it, so the placed figure may stand up to 10 points higher.
+# The outline was sized for the target from the first synthesized netlist. Taps, port buffers,
+# spares and repair then add to it, so the placed figure may stand up to 10 points higher.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -117,7 +131,7 @@ foreach inst [$block getInsts] {
 if {$intruders} { puts "pnc: $intruders cells in keep-outs" }
 
 # Pin sides
-set west {clk rst_n aclk aresetn s_axis_* s_axil_* test_mode scan_en scan_in* scan_out*}
+set west {rst_n aresetn s_axis_* s_axil_* test_mode scan_en scan_in* scan_out*}
 set east {m_axis_* ptrs_*}
 set host_x {}
 foreach bterm [$block getBTerms] {
@@ -136,6 +150,7 @@ foreach bterm [$block getBTerms] {
   foreach pattern $east { if {[string match $pattern $name]} { set expected east } }
   if {[string match host_in* $name]} { set expected north }
   if {[string match host_out* $name]} { set expected south }
+  if {$name in {clk aclk}} { set expected north }
   if {$edge ne $expected} { fail "$name is on the $edge edge, not the $expected edge" }
   if {[regexp {^M(\d)$} $layer -> level] && $level > [string range $max_routing_layer 1 end]} {
     fail "$name is on $layer, above $max_routing_layer"

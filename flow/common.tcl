@@ -29,6 +29,11 @@ proc read_timing {} {
   read_sdc $::env(PNC_SDC)
   source $platform_dir/setRC.tcl
 
+  # Use the wire model fitted to extraction for placement estimates
+  global clock_wire_resistance clock_wire_capacitance signal_wire_resistance signal_wire_capacitance
+  set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
+  set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+
   # Give M8 and M9 the extraction rules' resistance, which the platform leaves at zero.
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
@@ -62,7 +67,8 @@ proc report_stage_timing {name} {
 }
 
 # Hold each port to the band of its edge
-# No pin faces the macro row, whose end columns leave no room for port buffers.
+# No pin faces the macro row, whose end columns leave no room for port buffers. The clock pins
+# are placed by the floorplan on the north edge.
 proc constrain_pins {} {
   global buffer_macro_pattern macro_halo_y
   set block [ord::get_db_block]
@@ -70,7 +76,7 @@ proc constrain_pins {} {
   set row [[lindex [find_insts $buffer_macro_pattern] 0] getBBox]
   set south_band "0-[expr {[$row yMin] / double($dbu) - $macro_halo_y}]"
   set north_band "[expr {[$row yMax] / double($dbu) + $macro_halo_y}]-[expr {[[$block getDieArea] yMax] / double($dbu)}]"
-  set_io_pin_constraint -pin_names [get_ports {clk rst_n aclk aresetn s_axil_* test_mode scan_en scan_in[*] scan_out[*]}] \
+  set_io_pin_constraint -pin_names [get_ports {rst_n aresetn s_axil_* test_mode scan_en scan_in[*] scan_out[*]}] \
     -region left:$south_band
   set_io_pin_constraint -pin_names [get_ports {s_axis_*}] -region left:$north_band
   set_io_pin_constraint -pin_names [get_ports {ptrs_*}] -region right:$north_band

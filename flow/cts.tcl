@@ -22,31 +22,93 @@ foreach inst [$block getInsts] {
 }
 puts "pnc: [llength $macro_clocks] macro clock pins detached"
 
-# Place the clk root in the north band above the middle of the macro row
-# The centre of the core lies inside the macro row, and the port is on the west edge of the south
-# band, so repeaters carry clk east along the south band and then north over the middle column.
-set row_top [expr {[[[lindex [find_insts $buffer_macro_pattern] 0] getBBox] yMax] / double($dbu)}]
-set middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2.0 / $dbu}]
+# Place the clk root in the north band below the clk pin
+# Both clock pins sit on the north edge above the middle of the macro row, so the root buffer
+# stands straight under them, clear of the row.
+set row_box [[lindex [find_insts $buffer_macro_pattern] 0] getBBox]
+set row_top [expr {[$row_box yMax] / double($dbu)}]
 set root_y [expr {$row_top + $macro_halo_y + 1.0}]
-set port_y [expr {[[[$block findBTerm clk] getBBox] yMin] / double($dbu)}]
-insert_buffer -net clk -buffer_cell $feed_buffer -location [list [expr {$middle + $column_width * 2}] $root_y] \
+set clk_x [expr {[[[$block findBTerm clk] getBBox] xCenter] / double($dbu)}]
+insert_buffer -net clk -buffer_cell $feed_buffer -location [list $clk_x $root_y] \
   -buffer_name clk_root -net_name clk_trunk
-set repeater 0
-foreach x [list [expr {$middle - 10.0}] [expr {$middle * 0.62}] [expr {$middle * 0.3}]] {
-  insert_buffer -net clk -buffer_cell $feed_buffer -location [list $x $port_y] \
-    -buffer_name clk_feed_$repeater -net_name clk_feed_$repeater
-  incr repeater
-}
 
 # insert_buffer appends a number to the names it is given, so the root is found by pattern.
 set root [lindex [find_insts {^clk_root}] 0]
 set trunk [[[$root findITerm Y] getNet] getName]
 
 # Build the trees
-set_wire_rc -clock -layer M5
+# The clock wire model is fitted to the extracted tree of the first routed run (settings).
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
   -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Move tree buffers off the macros and spare columns
+# The builder's branch points can land on a macro or in a fenced spare column, and legalization
+# would take each to the nearest free row, which may lie in the other band. Each goes instead to
+# whichever of the two band edges above and below it, or the free rows beside it, lies nearest
+# to the centre of its loads.
+set obstacles [lmap inst [find_insts {u_macro$}] {$inst getBBox}]
+foreach region [$block getRegions] {
+  foreach boundary [$region getBoundaries] { lappend obstacles $boundary }
+}
+set halo [expr {round($macro_halo_y * $dbu)}]
+proc blocked {x0 y0 x1 y1} {
+  global obstacles halo
+  foreach box $obstacles {
+    if {$x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] - $halo && $y0 < [$box yMax] + $halo} {
+      return $box
+    }
+  }
+  return {}
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tree_buffer} continue
+  set box [$inst getBBox]
+  set width [$box getDX]
+  set height [$box getDY]
+  set obstacle [blocked [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$obstacle eq {}} continue
+  set loads_x 0
+  set loads_y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load_box [[$iterm getInst] getBBox]
+    incr loads_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+    incr loads_y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
+    incr loads
+  }
+  if {!$loads} continue
+  set centre_x [expr {$loads_x / $loads}]
+  set centre_y [expr {$loads_y / $loads}]
+
+  # Candidates: above and below the obstacle, and the first free x on each side
+  set candidates [list \
+    [list [$box xMin] [expr {[$obstacle yMax] + $halo}]] \
+    [list [$box xMin] [expr {[$obstacle yMin] - $halo - $height}]]]
+  foreach direction {-1 1} {
+    set x [$box xMin]
+    set wall $obstacle
+    while {$wall ne {}} {
+      set x [expr {$direction < 0 ? [$wall xMin] - $width : [$wall xMax]}]
+      set wall [blocked $x [$box yMin] [expr {$x + $width}] [$box yMax]]
+    }
+    lappend candidates [list $x [$box yMin]]
+  }
+  set best {}
+  set core [$block getCoreArea]
+  foreach candidate $candidates {
+    lassign $candidate x y
+    if {$x < [$core xMin] || $x + $width > [$core xMax]} continue
+    set cost [expr {abs($x + $width / 2 - $centre_x) + abs($y + $height / 2 - $centre_y)}]
+    if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $x $y] }
+  }
+  $inst setLocation [lindex $best 1] [lindex $best 2]
+  incr moved
+}
+puts "pnc: $moved tree buffers moved off the macros and spare columns"
 estimate_parasitics -placement
 
 # Hang each macro clock pin on the net above its nearest ungated leaf buffer
@@ -76,7 +138,6 @@ foreach iterm $macro_clocks {
 }
 
 # Legalize the tree
-# The H-tree puts some branch buffers over the macro row, up to 42 um (156 rows) from a free row.
 detailed_placement -max_displacement {500 200}
 estimate_parasitics -placement
 
@@ -136,11 +197,11 @@ puts [format "pnc: %d delay buffers ahead of %d clock gates, gaps now %.1f to %.
 # Each latency measure times the whole design, so the chain is sized from one trial buffer.
 proc insert_delay {count} {
   global block dbu
-  set x [expr {[[[$block findBTerm aclk] getBBox] xMax] / double($dbu) + 3.0}]
-  set y [expr {[[[$block findBTerm aclk] getBBox] yMin] / double($dbu)}]
+  set x [expr {[[[$block findBTerm aclk] getBBox] xCenter] / double($dbu)}]
+  set y [expr {[[[$block findBTerm aclk] getBBox] yMin] / double($dbu) - 3.0}]
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -net aclk -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
-      -buffer_name aclk_delay -net_name aclk_delay
+      -buffer_name aclk_delay -net_name aclk_delay_net
   }
   estimate_parasitics -placement
 }
@@ -167,6 +228,15 @@ detailed_placement -max_displacement {500 200}
 estimate_parasitics -placement
 report_corners 5_cts_tree
 
+# Reorder the scan chains on the tree
+# Stitching by location ran before the tree, so neighbours in a chain hung on different branches.
+source $flow_dir/scan_order.tcl
+buffer_scan_ports
+file copy -force $out_dir/scan_chains.txt $out_dir/5_scan_chains.txt
+reorder_scan_chains $out_dir/5_scan_chains.txt
+detailed_placement -max_displacement {500 200}
+estimate_parasitics -placement
+
 # Rebase the port budgets on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(PNC_SDC)
@@ -178,11 +248,15 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # Repair hold at both corners, shift paths included
 # Freeing scan_en times the scan inputs too, so one pass covers both modes. The pass is capped
-# and may stop short, so that the stage still reports what is left.
+# and may stop short, so that the stage still reports what is left. The kit's hold buffers
+# (HB1xp67 to HB4xp67) fall under the bar on weak cells, so they are freed for this pass only.
 free_scan_enable
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 25 -verbose} message]} {
+set hold_cells [get_lib_cells $hold_buffer_cells]
+unset_dont_use $hold_cells
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25 -verbose} message]} {
   puts "pnc: hold repair stopped: $message"
 }
+set_dont_use $hold_cells
 read_sdc $::env(PNC_SDC)
 estimate_parasitics -placement
 

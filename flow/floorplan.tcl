@@ -39,12 +39,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core
-set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect_ratio)}]
-set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {$aspect_ratio * $core_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+# Measure utilization in the fixed outline
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 puts [format "pnc: cells %.1f um2 with scan, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -56,8 +53,7 @@ set macro_height [expr {[[[lindex $buffer_macros 0] getMaster] getHeight] / doub
 set row_fixed [expr {8 * $macro_width + 3 * $column_width}]
 set row_least [expr {$row_fixed + 4 * $channel_min + 2 * $column_width}]
 if {$core_width < $row_least} {
-  utl::error FLW 1 [format "core width %.2f um is short of the macro row's %.2f um: cells need %.0f um2 more" \
-    $core_width $row_least [expr {($row_least * $row_least / $aspect_ratio) * $utilization - $cell_area - $macro_area}]]
+  utl::error FLW 1 [format "core width %.2f um is short of the macro row's %.2f um" $core_width $row_least]
 }
 set channel [expr {min($channel_max, ($core_width - $row_fixed - 2 * $column_width) / 4)}]
 set row_end [expr {($core_width - $row_fixed - 4 * $channel) / 2}]
@@ -138,6 +134,17 @@ for {set bit 0} {$bit < $host_width} {incr bit} {
     -pin_size {0.024 0.3}
   place_pin -pin_name "host_out\[$bit\]" -layer $pin_layer_vertical -location [list $x 0.15] \
     -pin_size {0.024 0.3}
+}
+
+# Place the clock pins
+# clk and aclk enter side by side in the two host pin gaps nearest the middle of the north edge,
+# right above the clock root, so that both trees start from one point.
+set middle_gap [expr {int(floor(($die_width / 2 - $first_x) / $pitch))}]
+foreach clock {clk aclk} gap [list $middle_gap [expr {$middle_gap + 1}]] {
+  set x [expr {$first_x + $gap * $pitch + [snap [expr {$pitch / 2}] 0.048]}]
+  place_pin -pin_name $clock -layer $pin_layer_vertical -location [list $x [expr {$die_height - 0.15}]] \
+    -pin_size {0.024 0.3}
+  puts [format "pnc: %s pin at x %.3f um on the north edge" $clock $x]
 }
 
 # Place the other pins

@@ -15,13 +15,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the standard-cell grid
-# M8 and M9 carry the block pins. The M8 straps sit between the M6 pairs, so the M5 to M8 via
-# stacks land on M6 and M7 only as small pads.
+# M8 and M9 carry the block pins. The stack climbs one strap layer at a time, M5 to M6 to M7 to
+# M8, so every via lands inside a strap. A stack from M5 straight to the 1.6 um M8 straps left M6
+# and M7 pads wider than the kit allows.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [expr {$top_strap_pitch / 2 - $m7_strap_width}] \
+  -pitch $top_strap_pitch -offset 1.5
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] \
   -pitch $top_strap_pitch -offset 2.75
 add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] \
@@ -30,9 +33,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Stack M5 to M8 through M7
-# The asap7 deck wants V6 and V7 cuts further apart than pdngen's default array.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Space the upper cuts
+# The kit wants V6 and V7 cuts 46 nm apart and V8 cuts further, wider than pdngen's default arrays.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Drop the M5 straps onto the macros' M4 supply pins

@@ -21,9 +21,12 @@ global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 free_scan_enable
+set hold_cells [get_lib_cells $hold_buffer_cells]
+unset_dont_use $hold_cells
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose} message]} {
   puts "pnc: hold repair stopped: $message"
 }
+set_dont_use $hold_cells
 read_sdc $::env(PNC_SDC)
 set_propagated_clock [all_clocks]
 detailed_placement -max_displacement {500 200}

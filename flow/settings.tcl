@@ -24,8 +24,12 @@ set macro_libs [list $lib_dir/fakeram7_256x256.lib $lib_dir/fakeram7_128x64.lib]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # Floorplan
+# The outline was fixed at RTL freeze from 52% of the first synthesized netlist, so utilization
+# at floorplan is now a measured figure.
 set utilization 0.52
 set aspect_ratio 2.0
+set die_width 341.28
+set die_height 170.64
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
@@ -53,6 +57,7 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set top_strap_width 1.6
 set top_strap_pitch 21.6
+set m7_strap_width 0.544
 
 # Spare cells
 set spare_cells {
@@ -72,6 +77,19 @@ set status_spare_gates 10
 # Placement
 set place_density 0.62
 set setup_margin 20
+
+# Wire model
+# Fitted to the extracted parasitics of the first routed run (flow/calibrate_rc.tcl): its SPEF gives
+# 84% of the estimated clock wire capacitance and 88% of the signal one, and a clock capacitance
+# of 0.115 fF/um puts the estimated mean clk arrival at the extracted one (486 against 491 ps).
+set clock_wire_resistance 1.93005e-02
+set clock_wire_capacitance 0.115
+set signal_wire_resistance 3.23151e-02
+set signal_wire_capacitance 0.153139
+
+# Clock trees and hold
+set hold_margin 10
+set hold_buffer_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 
 # Routing
 set min_routing_layer M2

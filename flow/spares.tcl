@@ -150,10 +150,12 @@ proc clear_of_history {x y} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Bands: two rows of ten groups each
+# Bands: three rows of ten groups each
+# A third row keeps the spare area above 2% of the final cell area, which the tree and hold
+# repair raise by a fifth or more after this stage.
 set core_width [expr {($core_x1 - $core_x0) / double($dbu)}]
 foreach {band_y0 band_y1} [list $core_y0 $row_y0 $row_y1 $core_y1] {
-  foreach fraction {0.25 0.75} {
+  foreach fraction {0.167 0.5 0.833} {
     set y [expr {($band_y0 + $fraction * ($band_y1 - $band_y0)) / double($dbu)}]
     for {set k 0} {$k < 10} {incr k} {
       add_group {*}[clear_of_history [expr {$core_x0 / double($dbu) + ($k + 0.5) * $core_width / 10}] $y]

@@ -99,3 +99,9 @@ min = 925.0
 figure = "bench_latency_extra_cycles"
 min = 0.0
 max = 24.0
+
+# outline fixed at RTL freeze: die 341.28 x 170.64 um, 2:1, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 58230.0
+max = 58240.0

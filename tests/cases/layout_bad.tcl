@@ -12,3 +12,7 @@ set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer 0 100000 24 100024
+
+# Shrink the die by one site
+set die [[ord::get_db_block] getDieArea]
+[ord::get_db_block] setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] - 54}] [$die yMax]]

@@ -301,8 +301,17 @@ calibrate-rc:
 	  PNC_WIRE_MODEL="$$(echo 'source flow/settings.tcl; puts "$$clock_wire_resistance $$clock_wire_capacitance $$signal_wire_resistance $$signal_wire_capacitance"' | FLOW_HOME=$(FLOW_HOME) tclsh)" \
 	  $(OPENROAD) flow/calibrate_rc.tcl | grep "^pnc:"
 
+# Hold buffers by the kind of endpoint they pad, on a stage database (HOLD_DB)
+HOLD_DB ?= $(OUT)/6_final.odb
+.PHONY: hold-report
+hold-report: $(HOLD_DB)
+	@PNC_OUT=$(OUT) PNC_SDC=$(SDC_FUNC) PNC_DB=$(HOLD_DB) $(OPENROAD) flow/hold_report.tcl | grep "^pnc:\|FLW"
+
 # Hand-off views: LEF, Liberty at both corners, SPEF, SDC of both modes and the netlist
 include flow/views.mk
 
 # Base-layer XOR, spare-cell map and the hand-off package
 include flow/handoff.mk
+
+# Patched copies, benches and early checks of the metal-only revisions
+include eco/eco.mk

@@ -29,15 +29,18 @@ bench run or flow run that covers it. Bench runs are the ``+test=`` runs of ``tb
      - serious
      - each forward-state word stores its measurement's quality bit, and each lane registers the two
        bits beside its slope load (``SLOPE_QUALITY``)
-     - bench runs ``measurements`` and ``history`` (stored bits and ``SLOPE_QUALITY``); the change-1
-       equivalence proof and respin bench run are not built yet
+     - bench runs ``measurements`` and ``history`` (stored bits and ``SLOPE_QUALITY``), and the
+       ``quality`` run on the patched RTL of ``pnc_eco1`` (``make eco1-bench``); the change-1
+       equivalence proof on the respin database is not run yet
    * - R3
      - A status bit set on "next phase not ready" fires in normal operation whenever a measurement
        is still on its way
      - serious
      - change 2 taps each lane's hold net (a centre reached with its entry missing), which is a net
        of its own in the base
-     - base: the hold net is kept in synthesis; the change-2 bench run is not built yet
+     - base: the hold net is kept in synthesis; the ``late_phase`` run on the patched RTL of
+       ``pnc_eco2`` (``make eco2-bench``), with a late measurement that sets the bit and an on-time one
+       at the latest legal time that leaves it clear
    * - R4
      - A synchronous reset gave no clock edge to registers behind a closed clock gate
      - serious
@@ -89,7 +92,9 @@ bench run or flow run that covers it. Bench runs are the ``+test=`` runs of ``tb
      - A change-2 flop on an ``aclk`` leaf misses one-cycle ``clk`` events
      - minor
      - each spare group's flop sits on a ``clk`` leaf in a ``clk`` chain, and a set wins over a clear
-     - the floorplan check script (spare flop clocks); the change-2 bench run is not built yet
+     - the floorplan check script (spare flop clocks) and the ``late_phase`` run of ``pnc_eco2``, whose
+       set and clear in one cycle leave the bit set; the spare flop's leaf on the respin is not
+       checked yet
    * - R13
      - The core centre, planned as the clock root, lies inside a buffer macro
      - minor

@@ -608,8 +608,8 @@ with its two slope bits, which is about 10 gates.
 Late-phase flag (change 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``STATUS`` bit 4 is set when a lane reaches a centre with that symbol's entry missing, the hold
-condition of the interpolation, in any of the four lanes. Within the framing and latency rules of
+``STATUS`` bit 4 is set when any lane reaches a centre with that symbol's entry missing, which is
+the hold condition of the interpolation. Within the framing and latency rules of
 this document the flag stays clear, also when every measurement arrives at the latest time that the
 deadline allows. It is set when a phase comes too late or is lost, for example when start marks come
 so close together that a newer entry replaces the one of a centre before the centre is reached.

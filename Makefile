@@ -252,6 +252,7 @@ ci:
 ci-function:
 	signoff run signoff/pnc.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 	$(MAKE) --no-print-directory cases-check
+	$(MAKE) --no-print-directory eco-ci
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci
@@ -301,10 +302,32 @@ calibrate-rc:
 	  PNC_WIRE_MODEL="$$(echo 'source flow/settings.tcl; puts "$$clock_wire_resistance $$clock_wire_capacitance $$signal_wire_resistance $$signal_wire_capacitance"' | FLOW_HOME=$(FLOW_HOME) tclsh)" \
 	  $(OPENROAD) flow/calibrate_rc.tcl | grep "^pnc:"
 
+# Setup and hold of both modes at SS, TT and FF on the final database's extracted wires, one
+# session each, and hold with scan_en free, which times the gated registers' scan inputs too
+STA_DB ?= $(OUT)/6_final.odb
+STA_SPEF ?= $(OUT)/views/pnc.spef
+.PHONY: sta-extracted
+sta-extracted:
+	@for file in $(STA_DB) $(STA_SPEF); do test -f $$file || { echo "pnc: $$file is missing"; exit 1; }; done
+	@mkdir -p $(OUT)/logs
+	@status=0; for sdc in $(SDC_FUNC) $(SDC_SHIFT); do for corner in SS TT FF; do \
+	  log=$(OUT)/logs/sta_$$(basename $$sdc .sdc)_$$corner.log; \
+	  PNC_OUT=$(OUT) PNC_DB=$(STA_DB) PNC_SPEF=$(STA_SPEF) PNC_SDC=$$sdc PNC_CORNER=$$corner \
+	    $(OPENROAD) flow/sta_extracted.tcl > $$log 2>&1 & \
+	done; done; \
+	for corner in SS TT FF; do \
+	  PNC_OUT=$(OUT) PNC_DB=$(STA_DB) PNC_SPEF=$(STA_SPEF) PNC_SDC=$(SDC_FUNC) PNC_CORNER=$$corner PNC_FREE_SCAN=1 \
+	    $(OPENROAD) flow/sta_extracted.tcl > $(OUT)/logs/sta_scan_free_$$corner.log 2>&1 & \
+	done; wait; \
+	for log in $(foreach mode,pnc_func pnc_shift scan_free,$(foreach corner,SS TT FF,$(OUT)/logs/sta_$(mode)_$(corner).log)); do \
+	  grep "^pnc: extracted" $$log || { echo "pnc: no figure in $$log"; tail -5 $$log; status=1; }; \
+	done; exit $$status
+
 # Hold buffers by the kind of endpoint they pad, on a stage database (HOLD_DB)
 HOLD_DB ?= $(OUT)/6_final.odb
 .PHONY: hold-report
-hold-report: $(HOLD_DB)
+hold-report:
+	@test -f $(HOLD_DB) || { echo "pnc: $(HOLD_DB) is missing"; exit 1; }
 	@PNC_OUT=$(OUT) PNC_SDC=$(SDC_FUNC) PNC_DB=$(HOLD_DB) $(OPENROAD) flow/hold_report.tcl | grep "^pnc:\|FLW"
 
 # Hand-off views: LEF, Liberty at both corners, SPEF, SDC of both modes and the netlist

@@ -70,10 +70,12 @@ foreach inst [$block getInsts] {
   set height [$box getDY]
   set obstacle [blocked [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {$obstacle eq {}} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
   set loads_x 0
   set loads_y 0
   set loads 0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+  foreach iterm [$output getITerms] {
     if {![$iterm isInputSignal]} continue
     set load_box [[$iterm getInst] getBBox]
     incr loads_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]

@@ -1,0 +1,123 @@
+First closure pass
+==================
+
+This pass rebuilt ``pnc`` from the floorplan with the changes that the sign-off misses of
+``route_first`` called for. It ran in ``build/close1`` on the flow of commit 1b53757 and the guard
+against a tree buffer without an output net, which the commit of this record adds to the tree stage.
+Stage figures are the flow's own, at SS with OCV unless FF is named.
+
+Causes and changes
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Miss in ``route_first``
+     - Change in this pass
+   * - DRC, 227 ``M6.W.2`` and 28 ``V7.M7.EN.1`` at the M5 to M8 via stacks
+     - M7 straps of 0.544 um at 21.6 um, and stacks that climb M5-M6-M7-M8 one layer at a time
+   * - ``aclk`` 114 ps after the ``clk`` mean, because the delay chain was sized on estimates 135 ps
+       above extraction
+     - clock pins on the north edge above the root, so the west feed is gone, and a wire model
+       fitted to the extraction of ``route_first``
+   * - register tree skew 96 ps and 17,055 hold buffers
+     - tree buffers moved off macros and spare columns towards their loads, scan chains reordered
+       by clock leaf, and the kit's HB cells allowed for hold repair
+   * - hold on the head of chain 1, no port buffer on ``scan_in[1]``
+     - a port buffer on every scan input, and each chain starts at the flop nearest its port
+   * - setup on ``u_axil/request_write`` to ``u_regs/response_data`` and four slew pins on the
+       response wires
+     - the 32 response data registers and their D-pin gates placed beside ``u_axil``
+   * - spare area 1.94%
+     - a third spare row in each band, 106 groups
+
+Wire model
+----------
+
+``make calibrate-rc`` compares the placement estimate of every net of the ``route_first`` final
+database with its extracted SPEF. The clock wires carry 84% of the estimated capacitance and the
+signal wires 88%. With the extracted capacitance ratio alone the estimate still put the ``clk``
+mean at 517 ps, so the clock capacitance per micron was fitted to the mean arrival (0.115 fF/um
+against 0.172 fF/um of the M5 model). The signal model keeps the platform's resistance and takes
+the extracted capacitance ratio (0.153 fF/um).
+
+.. code-block:: text
+
+   pnc: clock wires: estimated 3.2 pF over 18709 um, extracted 2.7 pF and 984.6 kohm
+   pnc: signal wires: estimated 58.0 pF over 334787 um, extracted 51.3 pF and 18656.7 kohm
+   pnc: model clk mean arrival 492.1 ps slow, 310.8 ps fast
+   pnc: extracted clk mean arrival 490.7 ps slow, 308.7 ps fast
+   pnc: model slow setup WNS 26.5 ps, hold WNS -54.3 ps
+   pnc: extracted slow setup WNS -16.6 ps, hold WNS -61.3 ps
+
+The old model put the ``clk`` mean at 556 ps on the same database. Setup on the worst path stays
+43 ps optimistic under the fitted model, because that path is the 290 um response wire, which this
+pass removes. The flow's extracted report on the same layout (``make sta-extracted``, one session
+per mode and corner) gives -16.6 ps setup and -55.0, -30.2 and -14.1 ps hold at SS, TT and FF,
+against sign-off's -16.6, -58.0, -30.2 and -14.5 ps, so the hold margin of 10 ps at the tree and 5 ps
+at global route covers the gap of 3 ps.
+
+Power grid
+----------
+
+``make grid-check`` fills the rows of the grid stage's database, streams it and runs the kit's deck
+through ``signoff run --only drc``. The first run failed only because the two grid rules' pending
+rows had nothing left under them, and the rows were removed. Two windows sets were checked:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 708 s      (default windows)
+   PASS  drc          3 of 3 items passed, 680 s      (--seed 2)
+
+Placement and clock tree
+------------------------
+
+The floorplan measures 52.1% utilization in the fixed outline (6,877.8 um2 of cells with scan,
+22,705.2 um2 of macros). Global placement read -498 ps, because the response registers had just
+been moved 290 um from their read select, and repair brought it to +20.3 ps. Detailed placement
+ended at +16.6 ps with 53,323 cells and 0.1% SLVT.
+
+.. code-block:: text
+
+   pnc: 35 tree buffers moved off the macros and spare columns
+   pnc: 9 delay buffers ahead of 60 clock gates, gaps now -40.7 to 13.4 ps
+   pnc: aclk delayed by 7 buffers of 24.0 ps, 2.5 ps behind clk at the slow corner (170.9 before)
+   pnc: 5_cts_tree clk slow latency min 312.6 mean 334.8 max 412.3 ps, skew 99.7 ps, 981 port registers within 46.1 ps (4.9% of the period, ...)
+   pnc: 6716 of 7439 scan hops on one leaf net, 19550 um of scan wire in all, 2 idle buffers removed
+   [INFO RSZ-0032] Inserted 3658 hold buffers.
+   pnc: 5_cts slow setup WNS 19.4 ps TNS 0.0 ps, hold WNS 10.6 ps
+   pnc: 5_cts fast setup WNS 235.9 ps TNS 0.0 ps, hold WNS 10.0 ps
+
+Hold repair inserted 3,658 buffers, all HB4xp67, against 15,737 in ``route_first``. The mean
+``clk`` arrival fell from 583 to 335 ps by the same model family, since the feed along the south
+band is gone. The skew did not improve: 99.7 ps against 109.9 ps. A trace of every register's
+arrival shows the bulk between 310 and 350 ps and a tail of about 90 registers beyond 380 ps: spare
+flops in the spare columns and pin channels, the history read registers of the smoother, and the
+gather slots of lanes 1 and 2, whose gated trees arrive 20 to 40 ps after the ungated mean and
+cannot be balanced by adding delay ahead of their gates. The port registers spread to 46.1 ps, just
+inside the 5% of the period (47 ps).
+
+.. code-block:: text
+
+   pnc: 3658 hold buffers in 3591 chains, 6.3% of 58331 standard cells
+   pnc: hold buffers before scan input: 303
+   pnc: hold buffers before function data: 2324
+   pnc: hold buffers before crossing: 0
+   pnc: hold buffers before port: 1031
+   pnc: hold buffers before macro input: 0
+
+Global route
+------------
+
+.. code-block:: text
+
+   Total          6192000        629231           10.16%             0 /  0 /  0
+   [INFO RSZ-0032] Inserted 281 hold buffers.
+   pnc: 6_groute slow setup WNS 9.3 ps TNS 0.0 ps, hold WNS 5.4 ps
+   pnc: 6_groute fast setup WNS 214.8 ps TNS 0.0 ps, hold WNS 5.0 ps
+   pnc: 6_groute clk slow latency min 354.3 mean 381.8 max 461.2 ps, skew 106.9 ps, 983 port registers within 54.7 ps (5.8% of the period, ...)
+   pnc: 6_groute aclk slow latency min 377.3 mean 378.6 max 380.8 ps, skew 3.5 ps, ...
+
+No layer overflowed. The global route's estimate uses the platform's layer values, which are not
+fitted, and puts the port registers at 5.8% of the period.

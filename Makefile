@@ -142,12 +142,15 @@ $(OUT)/6_route.odb: $(STAMPS)/route.hash
 	$(call run_stage,droute,6_route)
 	@grep "^pnc: 6_route " $(OUT)/logs/6_route.log
 
+# Timing ECO on the routed database
+include flow/eco.mk
+
 # Final database, DEF, netlist and GDS
 # The GDS is streamed by the flow's KLayout script with a run-time technology file that lists the
 # kit's LEFs. The fakeram macros have no layout, so their cells stay empty.
 final: $(OUT)/6_final.gds
-$(STAMPS)/final.hash: $(OUT)/6_route.odb FORCE
-	$(call hash_stamp,$(OUT)/6_route.odb flow/finish.tcl $(COMMON))
+$(STAMPS)/final.hash: $(OUT)/7_eco.odb FORCE
+	$(call hash_stamp,$(OUT)/7_eco.odb flow/finish.tcl $(COMMON))
 $(OUT)/6_final.odb: $(STAMPS)/final.hash
 	$(call run_stage,finish,6_final)
 $(OUT)/6_final.gds: $(OUT)/6_final.odb
@@ -271,11 +274,13 @@ check-final: $(OUT)/6_final.odb
 
 # The whole sign-off from a clean checkout: the flow to GDS, the hand-off views, the project's own
 # checks and the sign-off command. Every own check runs even when an earlier one fails.
-OWN_CHECKS := scan-sim-final xcheck slvt-final check-final
+# The flow's extracted timing and the hold buffer count are reported alongside, and fail only
+# when they cannot give their figures.
+OWN_CHECKS := scan-sim-final xcheck slvt-final check-final sta-extracted hold-report
 signoff: $(OUT)/6_final.gds views
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(OUT)/logs/own_$$check.log 2>&1 || failed="$$failed $$check"; \
-	  grep -h "^pnc:\|PASS\|FAIL" $(OUT)/logs/own_$$check.log | tail -3; \
+	  grep -h "^pnc:\|PASS\|FAIL" $(OUT)/logs/own_$$check.log | tail -9; \
 	done; \
 	signoff run signoff/pnc.toml --out $(BUILD)/signoff/pnc; status=$$?; \
 	if [ -n "$$failed" ]; then echo "pnc: own checks failed:$$failed"; exit 1; fi; exit $$status

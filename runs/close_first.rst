@@ -121,3 +121,66 @@ Global route
 
 No layer overflowed. The global route's estimate uses the platform's layer values, which are not
 fitted, and puts the port registers at 5.8% of the period.
+
+Detailed route
+--------------
+
+Detailed routing took 48 minutes on 8 threads and ended with no violation. The stage's own report
+reads the written SPEF back:
+
+.. code-block:: text
+
+   pnc: 6_route 0 router violations
+   pnc: 6_route slow setup WNS -2.2 ps TNS -4.0 ps, hold WNS -7.8 ps
+   pnc: 6_route fast setup WNS 245.3 ps TNS 0.0 ps, hold WNS -11.9 ps
+   pnc: 6_route clk slow latency min 316.6 mean 343.3 max 425.2 ps, skew 108.6 ps, 983 port registers within 52.1 ps (5.5% of the period, worst u_host/host_out[262]$_DFF_P_/CLK)
+   pnc: 6_route aclk slow latency min 332.1 mean 333.5 max 336.0 ps, skew 4.0 ps, ...
+
+The routed database, without the ECO stage, went through ``signoff run --only
+slack,clocks,electrical``. Its figures equal the stage's own to the tenth of a picosecond, so the
+flow's extraction now stands in for sign-off's:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.002171 ns (at least 0), u_axil/request_write$_DFFE_PP_/QN to u_regs/response_data[10]$_DFFE_PP_/D; 2 of 17015 endpoints miss
+   fail hold/func/SS: -0.007805 ns (at least 0), spare_26_17/QN to u_lane1/read_data[107]$_DFF_P_/SI; 5 of 17013 endpoints miss
+   fail hold/func/TT: -0.005181 ns (at least 0), ... 3 of 17013 endpoints miss
+   fail hold/func/FF: -0.011885 ns (at least 0), spare_30_17/QN to u_lane1/gen_slot[10].slot_data[17]$_DFF_P_/SI; 167 of 17013 endpoints miss
+   fail port_skew/func/SS/clk: 0.052063 ns (at most 0.047059), u_host/host_out[262]$_DFF_P_/CLK at 0.3954, mean 0.3433; 24 of 981 port registers over
+   fail port_skew/func/TT/clk: 0.047878 ns (at most 0.047059), ... 8 of 981 port registers over
+   fail slew/func/SS: 1 pins over; worst u_axil/place5735/A 0.4059 ns (at most 0.32)
+   pass port_buffers
+
+Against ``route_first`` the setup miss fell from -16.6 to -2.2 ps and hold from -58.0 to -11.9 ps,
+and the scan input has its buffer. ``aclk`` now arrives 9.8 ps before the ``clk`` mean instead of
+114 ps after it. Two new misses appeared: 24 port registers in the north-east corner (the PTRS
+capture registers) and above lane 2 (host output bits 253 to 273) arrive up to 52 ps after the
+mean, beyond the 5% band, and one of the ``u_regs`` outputs that stayed with ``u_regs`` reaches
+``u_axil`` through a 215 um wire between two repair buffers (``u_axil/place5736`` at (209.5, 121.0)
+to ``u_axil/place5735`` at (75.5, 40.0)), with a 0.41 ns slew at its end.
+
+Timing ECO on the routed database
+---------------------------------
+
+The ECO stage (``make eco``, flow/eco.tcl with the round of flow/eco_common.tcl) reads the routed
+database with its SPEF at both corners, removes the fill, and repairs on the extracted wires. The
+``aclk`` chain was left alone, since ``aclk`` is early by less than half a buffer. The 30 port
+registers more than 35 ps after the mean had their clock pins moved from the leaf net to the net
+that drives the leaf buffer (flow/port_skew.tcl). Then ``repair_design``, setup and hold repair ran
+with scan_en free, the new cells were legalized with every other cell locked, the wires of the
+changed nets were destroyed, and the incremental global route and a detailed route of 25 minutes
+followed, with fill and extraction.
+
+.. code-block:: text
+
+   pnc: 7_eco aclk delay chain of 7 buffers kept, aclk -9.8 ps behind clk at the slow corner
+   pnc: port registers beyond 35 ps of the clk mean 343.3 ps: 30 moved up one tree level, 0 delayed
+   pnc: 7_eco 1038 cells added, 0 removed, 4 resized, 0 moved, 1960 nets to reroute
+   pnc: 7_eco 0 router violations
+   pnc: 7_eco slow setup WNS 10.6 ps TNS 0.0 ps, hold WNS 12.3 ps
+   pnc: 7_eco fast setup WNS 244.6 ps TNS 0.0 ps, hold WNS -1.4 ps
+   pnc: 7_eco clk slow latency min 316.6 mean 343.6 max 425.3 ps, skew 108.7 ps, 983 port registers within 35.5 ps (3.8% of the period, ...)
+
+The repair estimated the changed nets from placement, so hold at FF came out 1.4 ps short once
+they were routed and extracted. A second round on the first round's SPEF (``make eco2``) repairs
+what is left.

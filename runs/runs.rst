@@ -72,5 +72,33 @@ uncertainty. A dash means the stage was not reached.
      - 0
      - 0 router violations, DRC 255 markers (M6.W.2, V7.M7.EN.1)
      - 8,756 um2 routed (9,006 um2 with taps), 71,425 cells
+   * - close_first (grid alone)
+     - 1b53757
+     - power grid, filled and streamed, ``drc`` only
+     - -
+     - -
+     - -
+     - -
+     - 0 markers on two window sets
+     - -
+   * - close_first (global route)
+     - 1b53757
+     - global route
+     - +9.3 ps
+     - 0
+     - +5.4 ps (SS), +5.0 ps (FF)
+     - 0
+     - -
+     - 58,331 cells at the tree stage, 3,658 hold buffers
+   * - close_first (routed, before the ECO)
+     - 2c6c530
+     - detailed route, sign-off ``slack``, ``clocks`` and ``electrical`` only
+     - -2.2 ps
+     - -4.0 ps
+     - -7.8 ps (SS), -5.2 ps (TT), -11.9 ps (FF)
+     - 0
+     - 0 router violations
+     - port registers 52.1 ps from the mean (over 47.1), 1 slew pin
 
-Records: ``synth_first.rst``, ``place_first.rst``, ``groute_first.rst``, ``route_first.rst``.
+Records: ``synth_first.rst``, ``place_first.rst``, ``groute_first.rst``, ``route_first.rst``,
+``close_first.rst``.

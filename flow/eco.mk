@@ -1,0 +1,34 @@
+# pnc timing ECO on the routed database
+
+.PHONY: eco
+ECO_TCL := flow/eco.tcl flow/eco_common.tcl $(CORNERS_TCL) $(COMMON)
+ECO_THREADS ?=
+eco: $(OUT)/7_eco.odb
+
+# Run flow/eco.tcl for one step with its log and run time
+define run_eco
+	@mkdir -p $(OUT)/logs
+	@echo "pnc: running $(1)"
+	@start=$$(date +%s); \
+	if ! PNC_OUT=$(OUT) PNC_SDC=$(SDC_FUNC) $(if $(ECO_THREADS),PNC_THREADS=$(ECO_THREADS)) $(2) \
+	  $(OPENROAD) flow/eco.tcl > $(OUT)/logs/$(1).log 2>&1; then \
+	  tail -20 $(OUT)/logs/$(1).log; echo "pnc: $(1) failed, see $(OUT)/logs/$(1).log"; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start ))" >> $(OUT)/logs/times.txt; \
+	echo "pnc: $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Parasitics of the routed database
+# They are extracted in a session that does not save the database, because extraction rewrites
+# the wires that it reads.
+$(STAMPS)/route_rc.hash: $(OUT)/6_route.odb FORCE
+	$(call hash_stamp,$(OUT)/6_route.odb $(ECO_TCL))
+$(OUT)/6_route_rc.spef: $(STAMPS)/route_rc.hash
+	$(call run_eco,6_route_rc,PNC_ECO_STEP=extract)
+
+# Trim the aclk delay chain, repair on the extracted wires, and route the changes
+$(STAMPS)/eco.hash: $(OUT)/6_route.odb $(OUT)/6_route_rc.spef FORCE
+	$(call hash_stamp,$(OUT)/6_route.odb $(OUT)/6_route_rc.spef $(ECO_TCL))
+$(OUT)/7_eco.odb: $(STAMPS)/eco.hash
+	$(call run_eco,7_eco,)
+	@grep "^pnc: 7_eco" $(OUT)/logs/7_eco.log
+

@@ -1,0 +1,150 @@
+# pnc timing ECO
+
+source [file dirname [info script]]/eco_common.tcl
+# Rounds
+# The first round starts from the routed database, and a later round from the one before it with
+# its SPEF, so that its repair reads the wires that the previous round routed.
+set round [expr {[info exists ::env(PNC_ECO_ROUND)] ? $::env(PNC_ECO_ROUND) : "7_eco"}]
+if {$round eq "7_eco"} {
+  set input_db $out_dir/6_route.odb
+  set input_spef $out_dir/6_route_rc.spef
+} else {
+  set input_db $out_dir/$::env(PNC_ECO_INPUT).odb
+  set input_spef $out_dir/$::env(PNC_ECO_INPUT).spef
+}
+
+# Extract the input in a session of its own
+if {[info exists ::env(PNC_ECO_STEP)] && $::env(PNC_ECO_STEP) eq "extract"} {
+  extract_input $input_db $input_spef
+  exit
+}
+
+open_routed $round $input_db $input_spef
+report_round ${round}_before
+step_done $round report
+
+# Trim the aclk delay chain to the clk mean at the slow corner
+# The chain was sized on estimated wires, which put the clk registers later than extraction does.
+# Whole buffers go first and one buffer is then resized for the remainder. This happens before the
+# incremental route starts, because the router's merge of a removed buffer's two nets fails on
+# routes restored from guides (GRT-0703).
+proc delay_chain {} {
+  set chain {}
+  set net [[[ord::get_db_block] findBTerm aclk] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match aclk_delay* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+  return $chain
+}
+lassign [::clock_arrival::measure clk] name pins clk_means
+proc aclk_lateness {} {
+  global clk_means
+  lassign [::clock_arrival::measure aclk] name pins aclk_means
+  return [sta::time_sta_ui [expr {[dict get $aclk_means slow] - [dict get $clk_means slow]}]]
+}
+set chain [delay_chain]
+set chain_before [llength $chain]
+set lateness_before [aclk_lateness]
+if {$chain_before < 3} {
+  utl::error FLW 60 "the aclk delay chain has $chain_before buffers"
+}
+
+# Trim only when aclk is late by more than half a buffer
+# A buffer of the chain gives about 24 ps at the slow corner (tree stage), so a smaller lateness is
+# left alone, and an early aclk is left to the port budgets, which count from each clock's mean.
+set nominal_step 24.0
+if {$lateness_before > $nominal_step / 2} {
+
+  # Measure one buffer's delay by removing it
+  remove_buffers [[lindex $chain 1] getName]
+  set lateness [aclk_lateness]
+  set step [expr {$lateness_before - $lateness}]
+  if {$step <= 0.0} {
+    utl::error FLW 61 "removing an aclk delay buffer made aclk no earlier ($lateness_before to $lateness ps)"
+  }
+
+  # Remove the whole buffers that fit in the gap, keeping the first and the last
+  # remove_buffers is given an explicit list, because without one it strips every buffer.
+  set chain [delay_chain]
+  set count [expr {min(int(floor($lateness / $step)), [llength $chain] - 2)}]
+  if {$count > 0} {
+    remove_buffers {*}[lmap inst [lrange $chain 1 $count] { $inst getName }]
+    set lateness [aclk_lateness]
+  }
+
+  # Resize the last buffer, which drives the tree, for the remainder
+  # Every other size is faster there than BUFx4, so only the buffers that fit whole are removed.
+  set last [lindex [delay_chain] end]
+  set original [[$last getMaster] getName]
+  set best $original
+  set best_lateness $lateness
+  set sizes [lsort -unique [lmap cell [get_lib_cells */BUFx*] { get_name $cell }]]
+  foreach pattern $dont_use_cells { set sizes [lsearch -all -inline -not -glob $sizes $pattern] }
+  foreach size $sizes {
+    if {$size eq $original} continue
+    replace_cell [$last getName] $size
+    set trial [aclk_lateness]
+    if {abs($trial) < abs($best_lateness)} {
+      set best $size
+      set best_lateness $trial
+    }
+  }
+  replace_cell [$last getName] $best
+  set lateness [aclk_lateness]
+  puts [format "pnc: $round aclk delay chain cut from %d to %d buffers of %.1f ps, %s resized from %s to %s, aclk %.1f ps behind clk at the slow corner (%.1f before)" \
+    $chain_before [llength [delay_chain]] $step [$last getName] $original $best $lateness $lateness_before]
+} else {
+  puts [format "pnc: $round aclk delay chain of %d buffers kept, aclk %.1f ps behind clk at the slow corner" \
+    $chain_before $lateness_before]
+}
+step_done $round aclk_chain
+
+# Balance the port registers' clocks
+# Sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean arrival,
+# and the tree left a few corner clusters up to 52 ps late on the extracted wires.
+source $flow_dir/port_skew.tcl
+balance_port_registers 35.0
+step_done $round port_skew
+
+begin_edits $round
+
+# Repair slew, capacitance and fanout
+repair_design -verbose
+step_done $round repair_design
+
+# Repair setup
+# Buffer removal is left out, since it merges routed nets as above.
+set eco_setup_margin 10
+repair_timing_estimated -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+step_done $round repair_setup
+
+# Repair hold at both corners, shift paths included
+# Freeing scan_en times the scan inputs too. A second pass under the functional constraints then
+# mends the few port inputs that the first leaves short.
+set eco_hold_margin 10
+free_scan_enable
+foreach mode {shift functional} {
+  if {[catch {repair_timing_estimated -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 -verbose} message]} {
+    puts "pnc: $round $mode hold repair stopped: $message"
+  }
+  read_sdc $::env(PNC_SDC)
+  set_propagated_clock [all_clocks]
+}
+step_done $round repair_hold
+report_round ${round}_repaired
+
+# Legalize, then route the changed nets
+place_changed $round
+end_edits $round
+write_db $out_dir/${round}_groute.odb
+route_detailed $round
+fill_rows $round
+finish_round $round

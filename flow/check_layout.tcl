@@ -183,7 +183,8 @@ puts "pnc: $scan_flops scan flops, $synchronizer_flops synchronizer flops"
 if {$synchronizer_flops != 4} { fail "found $synchronizer_flops synchronizer flops, not 4" }
 
 # Routing layers
-# Signals stay on M7 and below, and M7 carries supply shapes only as via-stack pads.
+# Signals stay on M7 and below, and M7 carries supply shapes only as the grid's straps of the
+# planned width and as via-stack pads.
 if {$max_routing_layer ne "M7" || $min_routing_layer ne "M2"} {
   fail "routing layers are $min_routing_layer to $max_routing_layer, not M2 to M7"
 }
@@ -192,8 +193,10 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia]} continue
-        if {[[$box getTechLayer] getName] eq "M7" && max([$box getDX], [$box getDY]) > 2 * $dbu} {
-          fail "[$net getName] has a strap on M7"
+        if {[[$box getTechLayer] getName] ne "M7" || max([$box getDX], [$box getDY]) <= 2 * $dbu} continue
+        if {[$box getDX] != round($m7_strap_width * $dbu) || [$box getDY] <= [$box getDX]} {
+          fail [format "%s has an M7 shape of %.3f x %.3f um, not a vertical strap of %.3f um" [$net getName] \
+            [um [$box getDX]] [um [$box getDY]] $m7_strap_width]
           break
         }
       }

@@ -41,5 +41,10 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_count [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 set hold_count [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-puts [format "pnc: extracted %s %s setup WNS %.1f ps (%d endpoints below 0), hold WNS %.1f ps (%d endpoints below 0)" \
-  $mode $corner $setup $setup_count $hold $hold_count]
+# With scan_en free only hold means something, since scan_en is timed at the functional clocks.
+if {[info exists ::env(PNC_FREE_SCAN)]} {
+  puts [format "pnc: extracted %s %s hold WNS %.1f ps (%d endpoints below 0)" $mode $corner $hold $hold_count]
+} else {
+  puts [format "pnc: extracted %s %s setup WNS %.1f ps (%d endpoints below 0), hold WNS %.1f ps (%d endpoints below 0)" \
+    $mode $corner $setup $setup_count $hold $hold_count]
+}

@@ -16,3 +16,8 @@ odb::dbBox_create $pin $layer 0 100000 24 100024
 # Shrink the die by one site
 set die [[ord::get_db_block] getDieArea]
 [ord::get_db_block] setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] - 54}] [$die yMax]]
+
+# Widen one M7 supply strap to a 1 um plane
+set vdd [[ord::get_db_block] findNet VDD]
+set plane [odb::dbSWire_create $vdd ROUTED]
+odb::dbSBox_create $plane [[[ord::get_db] getTech] findLayer M7] 100000 50000 101000 80000 STRIPE

@@ -7,16 +7,20 @@ a phase for every sample and derotates it with one complex multiply per lane. Tw
 carry the transmit precoder's 384-bit bus across the block. The design is about 50,000 cells and
 nine SRAMs.
 
-![Routed pnc](runs/route_first.png)
+![Routed pnc](runs/close_first.png)
 
-The block is **not signed off**. It has been taken through scan, clock trees, routing, fill and GDS,
-and the whole sign-off run has been made on the routed GDS in both modes at every corner (run
-`route_first`, runs/route_first.rst). That run ended SIGNOFF FAIL with 25 checks passed and `drc`, `slack` and
-`electrical` failed. Every miss now stands in signoff/pending with its figure and cause, and a second
-whole run on the same layout with that list (pending list of f7f1b32) ended SIGNOFF OPEN: 26 checks passed,
-`record` among them, and `drc`, `slack` and `electrical` are open. The RTL is frozen (see below).
-The table gives each target against the latest measured figure, with the commit and run that
-produced it.
+The block is **not signed off**. The closure pass `close_first` (runs/close_first.rst) rebuilt it
+from the floorplan with the clock pins on the north edge, a power grid with M7 straps, a placement
+wire model fitted to extraction, scan chains reordered on the clock tree, the kit's hold cells and
+a timing ECO stage on the routed database. Before its ECO stage, sign-off's `slack`, `clocks` and
+`electrical` checks on the routed layout (commit 2c6c530) found setup -2.2 ps, hold down to
+-11.9 ps at FF, port registers 52.1 ps from the mean clock arrival (over 47.1) and one slew pin. After
+the ECO stage (commit 52d417e) the flow's own extracted timing, which equalled sign-off's figures on
+the same layout, leaves hold at FF 2.3 ps short on 2 endpoints. The whole sign-off run of that
+final layout (`signoff run signoff/pnc.toml -D flow=build/close1`) had not finished when this
+README was written, so DRC, LVS and IR drop of this layout are not yet judged here. `make signoff`
+has not yet run from a clean checkout. The table gives each target against the latest measured
+figure, with the commit and run that produced it.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -26,24 +30,28 @@ produced it.
 | Latency beyond five symbols | at most 24 cycles | 12 cycles | 80888c3, bench `workload` |
 | Line and branch coverage | 90% each | 100% and 99.24% | 80888c3, `route_first` sign-off |
 | Mutants caught, all and control | 85% and 70% | 30 of 30, 20 of 20 | 80888c3, `route_first` sign-off |
-| Final netlist equal to the synthesized one and to the RTL | proved | proved | 80888c3, `route_first` sign-off |
-| Setup, every mode, SS with OCV, extracted | no negative slack | -16.6 ps (3 endpoints, `u_axil/request_write` to `u_regs/response_data`) | 80888c3, `route_first` sign-off |
-| Hold, every mode, SS, TT and FF, extracted | no negative slack | -58.0 ps SS, -30.2 ps TT, -14.5 ps FF (26, 19 and 27 endpoints) | 80888c3, `route_first` sign-off |
-| Port registers from their mean clock arrival | within 5% of the period | pass | 80888c3, `route_first` sign-off (`clocks`) |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 4 pins over the slew limit, 1 port without a buffer | 80888c3, `route_first` sign-off |
-| Global route overflow | none | 0 on every layer | 80888c3, runs/route_first.rst |
-| Router violations, DRC, LVS | none | 0 router violations, LVS clean, DRC 255 markers in 2 rules (M6.W.2, V7.M7.EN.1) at the grid's M5 to M8 stacks | 80888c3, `route_first` sign-off |
-| Static IR drop per rail | at most 3% | 1.16% (VDD), 1.23% (VSS), fed at the M9 pins | 80888c3, `route_first` sign-off |
-| Power, workload at 1.0625 GHz | reported | 88.06 mW at TT, SRAMs at the specification's figures | 80888c3, `route_first` sign-off |
-| Utilization at floorplan, and final | 52% at floorplan | 52.1%, and 55.9% routed | 80888c3, `make check-final` |
-| SLVT share | at most 35% of cells | 0.8% (578 of 71,425) | 80888c3, `make slvt-final` |
-| Spare cells | at least 2% of cell area, every point within 20 um | 1.94% (86 groups), farthest point 19.9 um | 80888c3, `make check-final` |
-| Scan shift through every chain | all 8 chains | 8 of 8 on the final netlist | 80888c3, `make scan-sim-final` |
-| No control output unknown after reset (Icarus) | none | none | 80888c3, `make xcheck` |
+| Setup, every mode, SS with OCV, extracted | no negative slack | +10.6 ps SS, +170.4 ps TT, +228.0 ps FF (func) | 52d417e, `close_first`, `make sta-extracted` |
+| Hold, every mode, SS, TT and FF, extracted | no negative slack | +12.3 ps SS, +12.0 ps TT, **-2.3 ps FF** (2 endpoints, func); shift FF -1.4 ps (1 endpoint) | 52d417e, `close_first`, `make sta-extracted` |
+| Port registers from their mean clock arrival | within 5% of the period (47.1 ps) | 35.5 ps SS, 28.4 ps FF | 52d417e, `close_first`, ECO stage report |
+| Register tree, SS extracted | skew about 40 ps aimed at | skew 108.7 ps, mean `clk` 343.6 ps, mean `aclk` 333.4 ps | 52d417e, `close_first` |
+| Hold buffers | under 5% of cells aimed at | 4,975 (8.3% of 59,710), against 9,519 (13%) before | 52d417e, `close_first`, `make hold-report` |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | before the ECO: 1 slew pin, every port buffered | 2c6c530, `close_first` sign-off (`electrical`) |
+| Global route overflow | none | 0 on every layer | 1b53757, `close_first` |
+| Router violations | none | 0 after detailed route and after the ECO route | 52d417e, `close_first` |
+| DRC of the power grid | none beyond a stock block's | 0 markers on two window sets (grid alone) | 1b53757, `make grid-check` |
+| DRC, LVS, IR drop of the final layout | none, none, 3% per rail | not judged yet for `close_first`; `route_first`: LVS clean, IR 1.16% / 1.23% | 80888c3, `route_first` sign-off |
+| Outline | die 58,230 to 58,240 um2 | 341.28 x 170.64 um (58,236 um2) | 52d417e, `make check-final` |
+| Utilization at floorplan, and final | 52% at floorplan | 52.1%, and 54.6% routed | 52d417e, `close_first` |
+| SLVT share | at most 35% of cells | 0.9% | 52d417e, `make slvt-final` |
+| Spare cells | at least 2% of cell area, every point within 20 um | 2.62% (106 groups, 211.7 um2), farthest point 19.9 um | 52d417e, `make check-final` |
+| Scan shift through every chain | all 8 chains | 8 of 8 on the final netlist | 52d417e, `make scan-sim-final` |
+| No control output unknown after reset (Icarus) | none | none | 52d417e, `make xcheck` |
 
 Two of the project's own checks stand in for targets that the sign-off command does not measure:
-`make check-final` (utilization, keep-outs, pin sides, macro orientation, spare-cell area and
-reach, routing layers) and `make slvt-final`. Both run on the final database in `make signoff`.
+`make check-final` (outline, utilization, keep-outs, pin sides, macro orientation, spare-cell area
+and reach, routing layers and the grid's M7 straps) and `make slvt-final`. Both run on the final
+database in `make signoff`, with the scan shift, the four-state simulation, the flow's extracted
+timing (`make sta-extracted`) and the hold buffer report (`make hold-report`).
 
 ## RTL freeze
 
@@ -64,14 +72,20 @@ sign-off tool. Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants under `signoff`, the vector and error-analysis checks, the flow through detailed placement with the constraint, macro and supply checks at global placement, `signoff --early` on the placed database, and the own checks, each also on its bad input. It takes about 30 minutes, over the 20 minutes aimed at, because synthesis and global placement alone take about 12 |
+| `make ci` | the test command: bench, coverage and mutants under `signoff`, the vector and error-analysis checks and the metal-only revisions' patched benches and early checks (`make eco-ci`), beside the flow through global placement with its constraint, macro and supply checks, `signoff --early` on the placed database, and the own checks, each also on its bad input |
 | `make place` | synthesis and the own stages through detailed placement, into `build/pnc/` |
-| `make final` | the flow on to the clock trees, global and detailed routing, fill, the final database and the GDS (about 1 h 45 min on 8 threads) |
-| `make signoff` | `make final`, the hand-off views, the own checks on the final database and netlist, and `signoff run` on the routed GDS (about an hour more with `-j 4`) |
+| `make eco` | the flow on to the clock trees, global and detailed routing, fill, and the timing ECO stage on the routed database |
+| `make final` | the final database, netlist and GDS from the ECO stage |
+| `make signoff` | `make final`, the hand-off views, the own checks and reports on the final database and netlist, and `signoff run` on the routed GDS |
 | `make views` | the hand-off views in `build/pnc/views/`: LEF, Liberty at SS and FF, SPEF, SDC of both modes, netlist |
+| `make grid-check` | the power grid alone, filled and streamed, through the kit's DRC deck |
+| `make calibrate-rc` | fits the placement wire model to a routed run's SPEF and compares the two |
+| `make sta-extracted`, `make hold-report` | the final database's timing on its SPEF per mode and corner, and the hold buffers by endpoint kind |
+| `make xor`, `make spare-map`, `make handoff` | the base-layer XOR of a revision against the base, the spare-cell map (doc/spare_map.rst), and the hand-off package; each has a `-bad` target that must fail |
+| `make eco1-bench`, `make eco2-bench` | the patched benches of the metal-only revisions |
 | `make bench` | the testbench's runs on the RTL under `signoff` |
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the reference model |
-| `make check-layout` | holds the placed database to the floorplan and scan targets |
+| `make check-layout` | holds a placed database to the floorplan and scan targets |
 | `make scan-sim`, `make xcheck`, `make slvt` | the scan shift simulation, the four-state reset simulation and the SLVT share; `scan-sim-final`, `slvt-final` and `check-final` run on the final database |
 | `make picture`, `make picture-gds` | draws a stage database, or M2 to M7 of the GDS, as a PNG |
 
@@ -94,9 +108,11 @@ sign-off tool. Nothing else is fetched.
 
 ## Open items
 
-The misses of the sign-off run are listed in signoff/pending with their figures and causes: DRC at
-the power grid's M5 to M8 via stacks, setup and hold on the `clk` and `aclk` crossings (the `aclk` delay chain was sized on estimated wires),
-hold on the head of scan chain 1, four slew pins, one scan input without a port buffer, and the
-spare-cell area. The next work is a timing ECO on the routed database, a register tree with less
-skew so that fewer hold buffers are needed, and then the metal-only revisions. `runs/runs.rst` lists
-what has run so far.
+The open items stand in signoff/pending with their figures and causes. Hold at FF is 2.3 ps short
+on 2 endpoints after the ECO stage, which repaired the nets it changed on placement estimates; a
+second ECO round on the first round's SPEF is the next step. The register tree's skew (108.7 ps)
+and the hold buffer share (8.3%) miss the figures aimed at: the gather slots of lanes 1 and 2 sit on
+gated trees 20 to 40 ps later than the ungated mean, and the spare flops in the spare columns are
+the latest sinks. The whole sign-off run of `close_first` and `make signoff` from a clean checkout
+are still to be recorded. The metal-only revisions have their patches, benches, configurations,
+XOR and spare map, but their ECO databases are not built yet. `runs/runs.rst` lists what has run.

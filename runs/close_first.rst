@@ -184,3 +184,76 @@ followed, with fill and extraction.
 The repair estimated the changed nets from placement, so hold at FF came out 1.4 ps short once
 they were routed and extracted. A second round on the first round's SPEF (``make eco2``) repairs
 what is left.
+
+Sign-off of the final layout
+----------------------------
+
+``signoff run signoff/pnc.toml -D flow=build/close1`` ran on the final database and GDS of the ECO
+stage (flow of commit 52d417e; the ECO round ran before its scripts took the round name as a
+variable, with the same steps). The checks that had ended when this record was written:
+
+.. code-block:: text
+
+   PASS  size, structure, design, bench, coverage, crossings, equiv, gatesim
+   PASS  lvs          7 of 7 items passed, 922 s
+   PASS  placement    4 of 4 items passed, 1216 s
+   FAIL  electrical   13 of 14 items passed, 1230 s
+           fail pending/slew/*: nothing fails under the pending row pnc:electrical:slew/*: remove the row
+   PASS  parasitics, corners
+   FAIL  slack        40 of 43 items passed, 1242 s
+           fail pending/setup/func/SS: nothing fails under the pending row pnc:slack:setup/func/SS: remove the row
+           fail hold/func/FF: -0.001439 ns (at least 0), transport_long[0]$_DFF_P_/QN to u_lane2/local_long$_DFF_P_/D; 1 of 17013 endpoints miss
+           fail hold/shift/FF: -0.001439 ns (at least 0), the same path
+   PASS  grid         7 of 7 items passed, 1464 s
+   PASS  power        4 of 4 items passed, 1598 s
+
+The two pending rows with nothing under them were removed, and the hold miss at FF is the one row
+left in signoff/pending. ``clocks``, ``ir`` and ``drc`` (with ``--seed 2`` and ``--seed 3`` in runs of
+their own) were still running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route_first`` (sign-off)
+     - ``close_first`` (sign-off, or flow extraction where marked)
+   * - setup, SS
+     - -16.6 ps
+     - passes (flow: +10.6 ps)
+   * - hold, SS / TT / FF
+     - -58.0 / -30.2 / -14.5 ps
+     - passes / passes / -1.4 ps on 1 endpoint (flow: +12.3 / +12.0 / -2.3 ps)
+   * - slew pins, port buffers
+     - 4 pins, ``scan_in[1]`` unbuffered
+     - none, every port buffered
+   * - port registers from the mean, SS
+     - 28.6 ps
+     - flow: 35.5 ps (52.1 ps before the ECO stage)
+   * - register skew and mean arrival, SS
+     - 96.2 ps, ``clk`` 491 ps, ``aclk`` 605 ps
+     - flow: 108.7 ps, ``clk`` 343.6 ps, ``aclk`` 333.4 ps
+   * - hold buffers
+     - 9,519 (13% of the cells)
+     - 4,975 (8.3% of 59,710): 477 scan input, 1,432 function data, 1,049 port, 2,017 macro input, 0 crossing
+   * - utilization, final
+     - 55.9%
+     - 54.6%
+   * - spare cells
+     - 1.94%
+     - 2.62%, reach 19.9 um
+   * - SLVT share
+     - 0.8%
+     - 0.9%
+
+What is open
+------------
+
+* Hold at FF, -1.4 ps on one path. A second ECO round that repairs on the first round's SPEF was
+  written and stopped before it ran, for time.
+* The register skew stays near 100 ps, against the 40 ps aimed at, and hold buffers are 8.3% of the
+  cells against 5%. The late sinks are the gated gather slots of lanes 1 and 2 and the spare flops in
+  the spare columns; neither the move of tree buffers off the macros nor the calibrated model
+  touched them. The port register band was met only by moving 30 registers up one tree level in
+  the ECO stage.
+* The estimate of the global-route stage uses the platform's layer values, which are not fitted,
+  and put the port registers at 5.8% of the period against 5.5% extracted.

@@ -99,6 +99,15 @@ uncertainty. A dash means the stage was not reached.
      - 0
      - 0 router violations
      - port registers 52.1 ps from the mean (over 47.1), 1 slew pin
+   * - close_first (final, after the ECO stage)
+     - 52d417e
+     - routed GDS, whole sign-off (``clocks``, ``ir`` and ``drc`` not recorded)
+     - passes (flow +10.6 ps)
+     - 0
+     - passes (SS, TT), -1.4 ps (FF, 1 endpoint)
+     - 0
+     - 0 router violations, LVS clean
+     - 8,292 um2 of cells, 59,710 cells, 54.6% utilization
 
 Records: ``synth_first.rst``, ``place_first.rst``, ``groute_first.rst``, ``route_first.rst``,
 ``close_first.rst``.

@@ -14,11 +14,12 @@ from the floorplan with the clock pins on the north edge, a power grid with M7 s
 wire model fitted to extraction, scan chains reordered on the clock tree, the kit's hold cells and
 a timing ECO stage on the routed database. Before its ECO stage, sign-off's `slack`, `clocks` and
 `electrical` checks on the routed layout (commit 2c6c530) found setup -2.2 ps, hold down to
--11.9 ps at FF, port registers 52.1 ps from the mean clock arrival (over 47.1) and one slew pin. After
-the ECO stage (commit 52d417e) the flow's own extracted timing, which equalled sign-off's figures on
-the same layout, leaves hold at FF 2.3 ps short on 2 endpoints. The whole sign-off run of that
-final layout (`signoff run signoff/pnc.toml -D flow=build/close1`) had not finished when this
-README was written, so DRC, LVS and IR drop of this layout are not yet judged here. `make signoff`
+-11.9 ps at FF, port registers 52.1 ps from the mean clock arrival (over 47.1) and one slew pin. The whole
+sign-off run of the final layout after the ECO stage (commit 52d417e, `signoff run
+signoff/pnc.toml -D flow=build/close1`) passes setup, slew, port buffers, LVS, placement, grid,
+power, equivalence and gate-level simulation, and misses hold at FF by 1.4 ps on one path in both
+modes, the one row of signoff/pending. Its `clocks`, `ir` and `drc` checks had not ended when this
+README was written, so they are not judged here for this layout. `make signoff`
 has not yet run from a clean checkout. The table gives each target against the latest measured
 figure, with the commit and run that produced it.
 
@@ -30,16 +31,17 @@ figure, with the commit and run that produced it.
 | Latency beyond five symbols | at most 24 cycles | 12 cycles | 80888c3, bench `workload` |
 | Line and branch coverage | 90% each | 100% and 99.24% | 80888c3, `route_first` sign-off |
 | Mutants caught, all and control | 85% and 70% | 30 of 30, 20 of 20 | 80888c3, `route_first` sign-off |
-| Setup, every mode, SS with OCV, extracted | no negative slack | +10.6 ps SS, +170.4 ps TT, +228.0 ps FF (func) | 52d417e, `close_first`, `make sta-extracted` |
-| Hold, every mode, SS, TT and FF, extracted | no negative slack | +12.3 ps SS, +12.0 ps TT, **-2.3 ps FF** (2 endpoints, func); shift FF -1.4 ps (1 endpoint) | 52d417e, `close_first`, `make sta-extracted` |
+| Setup, every mode, SS with OCV, extracted | no negative slack | passes; flow: +10.6 ps SS, +170.4 ps TT, +228.0 ps FF | 52d417e, `close_first` sign-off |
+| Hold, every mode, SS, TT and FF, extracted | no negative slack | passes at SS and TT, **-1.4 ps at FF** (1 endpoint, both modes); flow: +12.3, +12.0, -2.3 ps | 52d417e, `close_first` sign-off |
 | Port registers from their mean clock arrival | within 5% of the period (47.1 ps) | 35.5 ps SS, 28.4 ps FF | 52d417e, `close_first`, ECO stage report |
 | Register tree, SS extracted | skew about 40 ps aimed at | skew 108.7 ps, mean `clk` 343.6 ps, mean `aclk` 333.4 ps | 52d417e, `close_first` |
 | Hold buffers | under 5% of cells aimed at | 4,975 (8.3% of 59,710), against 9,519 (13%) before | 52d417e, `close_first`, `make hold-report` |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | before the ECO: 1 slew pin, every port buffered | 2c6c530, `close_first` sign-off (`electrical`) |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass | 52d417e, `close_first` sign-off (`electrical`) |
 | Global route overflow | none | 0 on every layer | 1b53757, `close_first` |
 | Router violations | none | 0 after detailed route and after the ECO route | 52d417e, `close_first` |
 | DRC of the power grid | none beyond a stock block's | 0 markers on two window sets (grid alone) | 1b53757, `make grid-check` |
-| DRC, LVS, IR drop of the final layout | none, none, 3% per rail | not judged yet for `close_first`; `route_first`: LVS clean, IR 1.16% / 1.23% | 80888c3, `route_first` sign-off |
+| LVS of the final layout | clean | clean | 52d417e, `close_first` sign-off |
+| DRC, IR drop of the final layout | none, 3% per rail | not judged yet for `close_first`; `route_first`: IR 1.16% / 1.23% | 80888c3, `route_first` sign-off |
 | Outline | die 58,230 to 58,240 um2 | 341.28 x 170.64 um (58,236 um2) | 52d417e, `make check-final` |
 | Utilization at floorplan, and final | 52% at floorplan | 52.1%, and 54.6% routed | 52d417e, `close_first` |
 | SLVT share | at most 35% of cells | 0.9% | 52d417e, `make slvt-final` |

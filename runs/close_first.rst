@@ -207,9 +207,23 @@ variable, with the same steps). The checks that had ended when this record was w
    PASS  grid         7 of 7 items passed, 1464 s
    PASS  power        4 of 4 items passed, 1598 s
 
-The two pending rows with nothing under them were removed, and the hold miss at FF is the one row
-left in signoff/pending. ``clocks``, ``ir`` and ``drc`` (with ``--seed 2`` and ``--seed 3`` in runs of
-their own) were still running.
+The run then ended as follows, and ``drc`` ran twice more in runs of its own with ``--seed 2`` and
+``--seed 3``:
+
+.. code-block:: text
+
+   PASS  rtl, mutants, macros, exceptions, constrained, sdc
+   FAIL  clocks       14 of 16 items passed, 2174 s
+           fail slew/func/TT: 159.41 ps (at most 60), u_ptrs_ingest/ptrs_stage_phase[0][12]$_DFF_P_/CLK; 29 of 7451 pins over
+           fail slew/shift/TT: 159.41 ps (at most 60), the same pins
+   PASS  ir           2 of 2 items passed, 2220 s
+   PASS  drc          (--seed 2: 1 passed; --seed 3: 1 passed)
+
+The port registers now lie within the 5% band, but the 30 registers that the ECO stage moved up one
+tree level hang on nets built to drive buffers, and 29 of their clock pins see up to 159 ps of slew
+at TT against 60 ps. The hold miss at FF and this slew miss are the rows of signoff/pending. The
+main ``drc`` item of the whole run had not printed when this record was written; the two seeded
+runs of the same GDS passed.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +264,8 @@ What is open
 
 * Hold at FF, -1.4 ps on one path. A second ECO round that repairs on the first round's SPEF was
   written and stopped before it ran, for time.
+* Clock pin slew on the 29 moved port registers. A dedicated buffer for them on the parent net,
+  placed among them, would keep the gain in arrival without the slew; it needs another ECO round.
 * The register skew stays near 100 ps, against the 40 ps aimed at, and hold buffers are 8.3% of the
   cells against 5%. The late sinks are the gated gather slots of lanes 1 and 2 and the spare flops in
   the spare columns; neither the move of tree buffers off the macros nor the calibrated model

@@ -101,7 +101,7 @@ uncertainty. A dash means the stage was not reached.
      - port registers 52.1 ps from the mean (over 47.1), 1 slew pin
    * - close_first (final, after the ECO stage)
      - 52d417e
-     - routed GDS, whole sign-off (``clocks``, ``ir`` and ``drc`` not recorded)
+     - routed GDS, whole sign-off (``clocks`` fails on clock pin slew)
      - passes (flow +10.6 ps)
      - 0
      - passes (SS, TT), -1.4 ps (FF, 1 endpoint)

@@ -17,9 +17,10 @@ a timing ECO stage on the routed database. Before its ECO stage, sign-off's `sla
 -11.9 ps at FF, port registers 52.1 ps from the mean clock arrival (over 47.1) and one slew pin. The whole
 sign-off run of the final layout after the ECO stage (commit 52d417e, `signoff run
 signoff/pnc.toml -D flow=build/close1`) passes setup, slew, port buffers, LVS, placement, grid,
-power, equivalence and gate-level simulation, and misses hold at FF by 1.4 ps on one path in both
-modes, the one row of signoff/pending. Its `clocks`, `ir` and `drc` checks had not ended when this
-README was written, so they are not judged here for this layout. `make signoff`
+power, IR drop, equivalence and gate-level simulation, and DRC passed on two further window sets.
+It misses hold at FF by 1.4 ps on one path, and the clock pin slew at TT on 29 port registers whose
+clock pins the ECO stage moved up one tree level (159 ps against 60 ps). Both stand in
+signoff/pending. `make signoff`
 has not yet run from a clean checkout. The table gives each target against the latest measured
 figure, with the commit and run that produced it.
 
@@ -41,7 +42,9 @@ figure, with the commit and run that produced it.
 | Router violations | none | 0 after detailed route and after the ECO route | 52d417e, `close_first` |
 | DRC of the power grid | none beyond a stock block's | 0 markers on two window sets (grid alone) | 1b53757, `make grid-check` |
 | LVS of the final layout | clean | clean | 52d417e, `close_first` sign-off |
-| DRC, IR drop of the final layout | none, 3% per rail | not judged yet for `close_first`; `route_first`: IR 1.16% / 1.23% | 80888c3, `route_first` sign-off |
+| DRC of the final layout | none beyond a stock block's | 0 markers on the windows of `--seed 2` and `--seed 3` | 52d417e, `close_first` |
+| Static IR drop per rail | at most 3% | pass | 52d417e, `close_first` sign-off (`ir`) |
+| Clock pin slew at TT | at most 60 ps | **159.4 ps on 29 pins** (the moved port registers) | 52d417e, `close_first` sign-off (`clocks`) |
 | Outline | die 58,230 to 58,240 um2 | 341.28 x 170.64 um (58,236 um2) | 52d417e, `make check-final` |
 | Utilization at floorplan, and final | 52% at floorplan | 52.1%, and 54.6% routed | 52d417e, `close_first` |
 | SLVT share | at most 35% of cells | 0.9% | 52d417e, `make slvt-final` |

@@ -32,3 +32,15 @@ $(OUT)/7_eco.odb: $(STAMPS)/eco.hash
 	$(call run_eco,7_eco,)
 	@grep "^pnc: 7_eco" $(OUT)/logs/7_eco.log
 
+
+# A second round on the first round's wires
+# The first round repairs the nets that it changes on placement estimates, and gives the port
+# registers that it moves up the tree the slew of a branch net. A second round gives those
+# registers a leaf buffer of their own and repairs on the first round's extracted wires.
+.PHONY: eco2
+eco2: $(OUT)/7_eco2.odb
+$(STAMPS)/eco2.hash: $(OUT)/7_eco.odb FORCE
+	$(call hash_stamp,$(OUT)/7_eco.odb $(OUT)/7_eco.spef $(ECO_TCL) flow/port_skew.tcl)
+$(OUT)/7_eco2.odb: $(STAMPS)/eco2.hash
+	$(call run_eco,7_eco2,PNC_ECO_ROUND=7_eco2 PNC_ECO_INPUT=7_eco)
+	@grep "^pnc: 7_eco2" $(OUT)/logs/7_eco2.log

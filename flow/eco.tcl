@@ -111,7 +111,8 @@ step_done $round aclk_chain
 # Sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean arrival,
 # and the tree left a few corner clusters up to 52 ps late on the extracted wires.
 source $flow_dir/port_skew.tcl
-balance_port_registers 35.0
+if {$round ne "7_eco"} { buffer_branch_registers BUFx12f_ASAP7_75t_L }
+balance_port_registers [expr {[info exists ::env(PNC_PORT_BAND)] ? $::env(PNC_PORT_BAND) : 35.0}]
 step_done $round port_skew
 
 begin_edits $round

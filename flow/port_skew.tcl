@@ -42,3 +42,31 @@ proc balance_port_registers {band} {
     $band [sta::time_sta_ui $mean] $late $early]
   return [lsort -unique $changed]
 }
+
+# Give register clock pins on branch nets a leaf buffer of their own
+# A branch net of the tree drives buffers, so a register that hangs on it sees the branch's slew.
+# The registers of each such net get one buffer, placed among them.
+proc buffer_branch_registers {cell} {
+  set block [ord::get_db_block]
+  set inserted 0
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|CKBUF)} [$master getName]]} { incr buffers }
+      if {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers "[[$iterm getInst] getName]/CLK"
+      }
+    }
+    if {!$buffers || ![llength $registers]} continue
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $registers] -buffer_name port_clock_leaf
+    lappend changed $net
+    incr inserted
+  }
+  puts "pnc: $inserted leaf buffers put between branch nets and the registers on them"
+  return $changed
+}

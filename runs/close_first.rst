@@ -273,3 +273,42 @@ What is open
   the ECO stage.
 * The estimate of the global-route stage uses the platform's layer values, which are not fitted,
   and put the port registers at 5.8% of the period against 5.5% extracted.
+
+Second ECO round
+----------------
+
+``make eco2`` ran on the first round's database and SPEF (flow of commit 03a14bc). It put a leaf
+buffer (BUFx12f) between each of 3 tree branch nets and the registers that the first round had hung
+on them, moved 8 port registers that were again beyond 35 ps up one level, repaired hold on the
+extracted wires and routed 296 nets with no violation. A variant that moved no register (band
+46 ps) was routed beside it and not judged further.
+
+.. code-block:: text
+
+   pnc: 3 leaf buffers put between branch nets and the registers on them
+   pnc: port registers beyond 35 ps of the clk mean 343.6 ps: 8 moved up one tree level, 0 delayed
+   pnc: 7_eco2 149 cells added, 0 removed, 0 resized, 0 moved, 296 nets to reroute
+   pnc: 7_eco2 0 router violations
+   pnc: 7_eco2 slow setup WNS 10.6 ps TNS 0.0 ps, hold WNS 12.3 ps
+   pnc: 7_eco2 fast setup WNS 245.3 ps TNS 0.0 ps, hold WNS 7.5 ps
+   pnc: 7_eco2 clk slow latency ... 983 port registers within 38.7 ps (4.1% of the period, ...)
+
+Sign-off of the new final layout, ``--only slack,clocks,electrical`` and ``--only
+routing,lvs,drc,ir``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 480 s
+   FAIL  slack        42 of 44 items passed, 481 s
+           fail pending/hold/func/FF: nothing fails under the pending row pnc:slack:hold/func/FF: remove the row
+           fail pending/hold/shift/FF: nothing fails under the pending row pnc:slack:hold/shift/FF: remove the row
+   OPEN  clocks       14 of 16 items passed, 989 s
+           fail slew/func/TT: 159.47 ps (at most 60), u_ptrs_ingest/ptrs_stage_phase[0][12]$_DFF_P_/CLK; 37 of 7451 pins over
+   figures: period_ns=0.94118 setup_slack_ns=0.010614 hold_slack_ns=0.007499
+   PASS  lvs          7 of 7 items passed, 462 s
+   PASS  routing      5 of 5 items passed, 1082 s
+
+Setup (+10.6 ps) and hold (+7.5 ps) now pass in every mode and corner, and the hold rows left
+signoff/pending. The clock pin slew is unchanged at the worst pin and now covers 37 pins, so the
+leaf buffers did not reach its cause, which is not found yet. ``drc`` and ``ir`` of this layout had
+not ended when this record was written; the first round's layout passed both.

@@ -108,6 +108,15 @@ uncertainty. A dash means the stage was not reached.
      - 0
      - 0 router violations, LVS clean
      - 8,292 um2 of cells, 59,710 cells, 54.6% utilization
+   * - close_first (second ECO round)
+     - 03a14bc
+     - routed GDS, sign-off ``slack``, ``clocks``, ``electrical``, ``routing``, ``lvs``
+     - +10.6 ps
+     - 0
+     - +7.5 ps (FF), passes at every corner
+     - 0
+     - 0 router violations, LVS clean; ``drc`` not recorded
+     - clock pin slew 159.5 ps on 37 pins
 
 Records: ``synth_first.rst``, ``place_first.rst``, ``groute_first.rst``, ``route_first.rst``,
 ``close_first.rst``.

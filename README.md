@@ -18,9 +18,12 @@ a timing ECO stage on the routed database. Before its ECO stage, sign-off's `sla
 sign-off run of the final layout after the ECO stage (commit 52d417e, `signoff run
 signoff/pnc.toml -D flow=build/close1`) passes setup, slew, port buffers, LVS, placement, grid,
 power, IR drop, equivalence and gate-level simulation, and DRC passed on two further window sets.
-It misses hold at FF by 1.4 ps on one path, and the clock pin slew at TT on 29 port registers whose
-clock pins the ECO stage moved up one tree level (159 ps against 60 ps). Both stand in
-signoff/pending. `make signoff`
+It missed hold at FF by 1.4 ps on one path, and the clock pin slew at TT on 29 port registers whose
+clock pins the ECO stage moved up one tree level (159 ps against 60 ps). A second ECO round (commit
+03a14bc, `make eco2`) closed hold: setup +10.6 ps and hold +7.5 ps pass in every mode and corner by
+sign-off, with electrical, routing and LVS passing on that layout. The clock pin slew stays at
+159.5 ps on 37 pins and is the one open item in signoff/pending; DRC and IR drop of the second
+round's layout were not recorded. `make signoff`
 has not yet run from a clean checkout. The table gives each target against the latest measured
 figure, with the commit and run that produced it.
 
@@ -32,8 +35,8 @@ figure, with the commit and run that produced it.
 | Latency beyond five symbols | at most 24 cycles | 12 cycles | 80888c3, bench `workload` |
 | Line and branch coverage | 90% each | 100% and 99.24% | 80888c3, `route_first` sign-off |
 | Mutants caught, all and control | 85% and 70% | 30 of 30, 20 of 20 | 80888c3, `route_first` sign-off |
-| Setup, every mode, SS with OCV, extracted | no negative slack | passes; flow: +10.6 ps SS, +170.4 ps TT, +228.0 ps FF | 52d417e, `close_first` sign-off |
-| Hold, every mode, SS, TT and FF, extracted | no negative slack | passes at SS and TT, **-1.4 ps at FF** (1 endpoint, both modes); flow: +12.3, +12.0, -2.3 ps | 52d417e, `close_first` sign-off |
+| Setup, every mode, SS with OCV, extracted | no negative slack | passes (+10.6 ps) | 03a14bc, `close_first` second ECO round, sign-off |
+| Hold, every mode, SS, TT and FF, extracted | no negative slack | passes (worst +7.5 ps); after the first round -1.4 ps at FF | 03a14bc, `close_first` second ECO round, sign-off |
 | Port registers from their mean clock arrival | within 5% of the period (47.1 ps) | 35.5 ps SS, 28.4 ps FF | 52d417e, `close_first`, ECO stage report |
 | Register tree, SS extracted | skew about 40 ps aimed at | skew 108.7 ps, mean `clk` 343.6 ps, mean `aclk` 333.4 ps | 52d417e, `close_first` |
 | Hold buffers | under 5% of cells aimed at | 4,975 (8.3% of 59,710), against 9,519 (13%) before | 52d417e, `close_first`, `make hold-report` |
@@ -44,7 +47,7 @@ figure, with the commit and run that produced it.
 | LVS of the final layout | clean | clean | 52d417e, `close_first` sign-off |
 | DRC of the final layout | none beyond a stock block's | 0 markers on the windows of `--seed 2` and `--seed 3` | 52d417e, `close_first` |
 | Static IR drop per rail | at most 3% | pass | 52d417e, `close_first` sign-off (`ir`) |
-| Clock pin slew at TT | at most 60 ps | **159.4 ps on 29 pins** (the moved port registers) | 52d417e, `close_first` sign-off (`clocks`) |
+| Clock pin slew at TT | at most 60 ps | **159.5 ps on 37 pins** (the moved port registers) | 03a14bc, `close_first` second ECO round, sign-off (`clocks`) |
 | Outline | die 58,230 to 58,240 um2 | 341.28 x 170.64 um (58,236 um2) | 52d417e, `make check-final` |
 | Utilization at floorplan, and final | 52% at floorplan | 52.1%, and 54.6% routed | 52d417e, `close_first` |
 | SLVT share | at most 35% of cells | 0.9% | 52d417e, `make slvt-final` |
@@ -113,9 +116,9 @@ sign-off tool. Nothing else is fetched.
 
 ## Open items
 
-The open items stand in signoff/pending with their figures and causes. Hold at FF is 2.3 ps short
-on 2 endpoints after the ECO stage, which repaired the nets it changed on placement estimates; a
-second ECO round on the first round's SPEF is the next step. The register tree's skew (108.7 ps)
+The open items stand in signoff/pending with their figures and causes. The clock pin slew on the
+port registers that the ECO stage moved up the tree is the one sign-off miss, and its cause at the
+worst pin is not found yet. The register tree's skew (108.7 ps)
 and the hold buffer share (8.3%) miss the figures aimed at: the gather slots of lanes 1 and 2 sit on
 gated trees 20 to 40 ps later than the ungated mean, and the spare flops in the spare columns are
 the latest sinks. The whole sign-off run of `close_first` and `make signoff` from a clean checkout

@@ -307,8 +307,9 @@ routing,lvs,drc,ir``:
    figures: period_ns=0.94118 setup_slack_ns=0.010614 hold_slack_ns=0.007499
    PASS  lvs          7 of 7 items passed, 462 s
    PASS  routing      5 of 5 items passed, 1082 s
+   PASS  ir           2 of 2 items passed, 1449 s
 
 Setup (+10.6 ps) and hold (+7.5 ps) now pass in every mode and corner, and the hold rows left
 signoff/pending. The clock pin slew is unchanged at the worst pin and now covers 37 pins, so the
-leaf buffers did not reach its cause, which is not found yet. ``drc`` and ``ir`` of this layout had
-not ended when this record was written; the first round's layout passed both.
+leaf buffers did not reach its cause, which is not found yet. ``drc`` of this layout had not ended when
+this record was written; the first round's layout passed it on two window sets.

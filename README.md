@@ -21,9 +21,9 @@ power, IR drop, equivalence and gate-level simulation, and DRC passed on two fur
 It missed hold at FF by 1.4 ps on one path, and the clock pin slew at TT on 29 port registers whose
 clock pins the ECO stage moved up one tree level (159 ps against 60 ps). A second ECO round (commit
 03a14bc, `make eco2`) closed hold: setup +10.6 ps and hold +7.5 ps pass in every mode and corner by
-sign-off, with electrical, routing and LVS passing on that layout. The clock pin slew stays at
-159.5 ps on 37 pins and is the one open item in signoff/pending; DRC and IR drop of the second
-round's layout were not recorded. `make signoff`
+sign-off, with electrical, routing, LVS and IR drop passing on that layout. The clock pin slew stays at
+159.5 ps on 37 pins and is the one open item in signoff/pending; DRC of the second round's layout
+was not recorded. `make signoff`
 has not yet run from a clean checkout. The table gives each target against the latest measured
 figure, with the commit and run that produced it.
 

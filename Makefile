@@ -260,7 +260,7 @@ ci-function:
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci
 	signoff run signoff/pnc.toml --early $(OUT)/4_stitch.odb --out $(BUILD)/signoff/early
-	$(MAKE) --no-print-directory check-layout check-layout-bad CHECK_DB=$(OUT)/4_stitch.odb
+	$(MAKE) --no-print-directory check-layout check-layout-bad CHECK_DB=$(OUT)/4_place.odb
 
 # Own checks on the final database and netlist
 scan-sim-final: $(OUT)/6_final.odb

@@ -80,7 +80,7 @@ sign-off tool. Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants under `signoff`, the vector and error-analysis checks and the metal-only revisions' patched benches and early checks (`make eco-ci`), beside the flow through global placement with its constraint, macro and supply checks, `signoff --early` on the placed database, and the own checks, each also on its bad input |
+| `make ci` | the test command: bench, coverage and mutants under `signoff`, the vector and error-analysis checks and the metal-only revisions' patched benches and early checks (`make eco-ci`), beside the flow through global placement with its constraint, macro and supply checks and `signoff --early` on the stitched database, then through detailed placement for the layout check (keep-outs hold only on a legal placement), and the own checks, each also on its bad input |
 | `make place` | synthesis and the own stages through detailed placement, into `build/pnc/` |
 | `make eco` | the flow on to the clock trees, global and detailed routing, fill, and the timing ECO stage on the routed database |
 | `make final` | the final database, netlist and GDS from the ECO stage |

@@ -1,7 +1,7 @@
 # pnc timing ECO on the routed database
 
 .PHONY: eco
-ECO_TCL := flow/eco.tcl flow/eco_common.tcl $(CORNERS_TCL) $(COMMON)
+ECO_TCL := flow/eco.tcl flow/eco_common.tcl flow/port_skew.tcl $(CORNERS_TCL) $(COMMON)
 ECO_THREADS ?=
 eco: $(OUT)/7_eco.odb
 
@@ -34,13 +34,12 @@ $(OUT)/7_eco.odb: $(STAMPS)/eco.hash
 
 
 # A second round on the first round's wires
-# The first round repairs the nets that it changes on placement estimates, and gives the port
-# registers that it moves up the tree the slew of a branch net. A second round gives those
-# registers a leaf buffer of their own and repairs on the first round's extracted wires.
+# The first round repairs the nets that it changes on placement estimates. A second round balances
+# the port registers again and repairs on the first round's extracted wires.
 .PHONY: eco2
 eco2: $(OUT)/7_eco2.odb
 $(STAMPS)/eco2.hash: $(OUT)/7_eco.odb FORCE
-	$(call hash_stamp,$(OUT)/7_eco.odb $(OUT)/7_eco.spef $(ECO_TCL) flow/port_skew.tcl)
+	$(call hash_stamp,$(OUT)/7_eco.odb $(OUT)/7_eco.spef $(ECO_TCL))
 $(OUT)/7_eco2.odb: $(STAMPS)/eco2.hash
 	$(call run_eco,7_eco2,PNC_ECO_ROUND=7_eco2 PNC_ECO_INPUT=7_eco)
 	@grep "^pnc: 7_eco2" $(OUT)/logs/7_eco2.log

@@ -107,15 +107,16 @@ if {$lateness_before > $nominal_step / 2} {
 }
 step_done $round aclk_chain
 
+begin_edits $round
+
 # Balance the port registers' clocks
 # Sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean arrival,
-# and the tree left a few corner clusters up to 52 ps late on the extracted wires.
+# and the tree left a few corner clusters up to 52 ps late on the extracted wires. The changed
+# nets take placement estimates, so this follows the start of the incremental route.
 source $flow_dir/port_skew.tcl
 if {$round ne "7_eco"} { buffer_branch_registers BUFx12f_ASAP7_75t_L }
 balance_port_registers [expr {[info exists ::env(PNC_PORT_BAND)] ? $::env(PNC_PORT_BAND) : 35.0}]
 step_done $round port_skew
-
-begin_edits $round
 
 # Repair slew, capacitance and fanout
 repair_design -verbose

@@ -272,18 +272,15 @@ slvt-final: $(OUT)/6_final.odb
 check-final: $(OUT)/6_final.odb
 	@PNC_OUT=$(OUT) PNC_DB=$(OUT)/6_final.odb PNC_SDC=$(SDC_FUNC) $(OPENROAD) flow/check_layout.tcl
 
-# The whole sign-off from a clean checkout: the flow to GDS, the hand-off views, the project's own
-# checks and the sign-off command. Every own check runs even when an earlier one fails.
-# The flow's extracted timing and the hold buffer count are reported alongside, and fail only
-# when they cannot give their figures.
-OWN_CHECKS := scan-sim-final xcheck slvt-final check-final sta-extracted hold-report
+# The whole sign-off from a clean checkout: the base's flow to GDS and its hand-off views, then
+# flow/signoff.sh: the base's sign-off beside the metal-only revisions' layouts, the revisions'
+# patched synthesis and views, the own checks of every level, the base-layer XOR and the
+# revisions' sign-off. Every step runs even when an earlier one fails. The flow's extracted timing
+# and the hold buffer count are reported alongside, and fail only when they cannot give their
+# figures. Each sign-off run records its figures in runs/signoff.csv.
+.PHONY: signoff
 signoff: $(OUT)/6_final.gds views
-	@failed=""; for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > $(OUT)/logs/own_$$check.log 2>&1 || failed="$$failed $$check"; \
-	  grep -h "^pnc:\|PASS\|FAIL" $(OUT)/logs/own_$$check.log | tail -9; \
-	done; \
-	signoff run signoff/pnc.toml --out $(BUILD)/signoff/pnc; status=$$?; \
-	if [ -n "$$failed" ]; then echo "pnc: own checks failed:$$failed"; exit 1; fi; exit $$status
+	MAKE="$(MAKE)" BUILD=$(BUILD) OUT=$(OUT) flow/signoff.sh
 
 # Routed layout picture from the GDS, M2 to M7
 picture-gds: $(OUT)/6_final.gds
@@ -343,3 +340,6 @@ include flow/handoff.mk
 
 # Patched copies, benches and early checks of the metal-only revisions
 include eco/eco.mk
+
+# The metal-only revisions' layouts on the base's final database
+include flow/revisions.mk

@@ -6,8 +6,9 @@ REVISION_CHAINS ?= $(REVISION_BASE)/5_scan_chains.txt
 ECO1_FLOW ?= $(BUILD)/pnc_eco1
 ECO2_FLOW ?= $(BUILD)/pnc_eco2
 REVISION_TCL := flow/eco1.tcl flow/eco_common.tcl $(CORNERS_TCL) $(COMMON)
-# Routing threads of a revision, pinned so that a run repeats exactly; two revisions route side by side
-REVISION_THREADS := 4
+# Routing threads of a revision, pinned so that a run repeats exactly. The revisions route one after
+# the other, since a detailed route of the whole block takes about 14 GB.
+REVISION_THREADS := 8
 
 # Run a revision script for one step with its log and run time
 define run_revision

@@ -12,12 +12,13 @@ logs=$OUT/logs
 mkdir -p "$logs" "$BUILD/signoff"
 failed=""
 
-# Cores: the base's sign-off takes 6, each revision's route 4 (pinned in flow/revisions.mk)
+# Cores: the base's sign-off takes 6, and the revisions' routes, one after the other, 8 (pinned in
+# flow/revisions.mk)
 signoff run signoff/pnc.toml -j 6 --record --out "$BUILD/signoff/pnc" > "$BUILD/signoff/pnc.log" 2>&1 &
 base_signoff=$!
 
 # The revisions' layouts on the base's final database
-if ! make_quiet -j 2 eco1-layout eco2-layout > "$logs/revisions.log" 2>&1; then
+if ! make_quiet eco1-layout eco2-layout > "$logs/revisions.log" 2>&1; then
   failed="$failed revisions"
 fi
 grep -h "^pnc: pnc_eco[12] \(.* spare cells,\|uses\)" "$logs/revisions.log" | grep -v " as " | tail -4

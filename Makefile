@@ -149,8 +149,8 @@ include flow/eco.mk
 # The GDS is streamed by the flow's KLayout script with a run-time technology file that lists the
 # kit's LEFs. The fakeram macros have no layout, so their cells stay empty.
 final: $(OUT)/6_final.gds
-$(STAMPS)/final.hash: $(OUT)/7_eco2.odb FORCE
-	$(call hash_stamp,$(OUT)/7_eco2.odb flow/finish.tcl $(COMMON))
+$(STAMPS)/final.hash: $(OUT)/7_clean.odb FORCE
+	$(call hash_stamp,$(OUT)/7_clean.odb flow/finish.tcl $(COMMON))
 $(OUT)/6_final.odb: $(STAMPS)/final.hash
 	$(call run_stage,finish,6_final)
 $(OUT)/6_final.gds: $(OUT)/6_final.odb

@@ -43,3 +43,19 @@ $(STAMPS)/eco2.hash: $(OUT)/7_eco.odb FORCE
 $(OUT)/7_eco2.odb: $(STAMPS)/eco2.hash
 	$(call run_eco,7_eco2,PNC_ECO_ROUND=7_eco2 PNC_ECO_INPUT=7_eco)
 	@grep "^pnc: 7_eco2" $(OUT)/logs/7_eco2.log
+
+# Routing clean-up: the nets of the second round's router report are rerouted
+.PHONY: route-clean
+route-clean: $(OUT)/7_clean.odb
+$(STAMPS)/clean.hash: $(OUT)/7_eco2.odb FORCE
+	$(call hash_stamp,$(OUT)/7_eco2.odb $(OUT)/7_eco2.spef $(OUT)/reports/7_eco2.drc.rpt flow/route_clean.tcl flow/eco_common.tcl $(CORNERS_TCL) $(COMMON))
+$(OUT)/7_clean.odb: $(STAMPS)/clean.hash
+	@mkdir -p $(OUT)/logs
+	@echo "pnc: running 7_clean"
+	@start=$$(date +%s); \
+	if ! PNC_OUT=$(OUT) PNC_SDC=$(SDC_FUNC) $(if $(ECO_THREADS),PNC_THREADS=$(ECO_THREADS)) \
+	  $(OPENROAD) flow/route_clean.tcl > $(OUT)/logs/7_clean.log 2>&1; then \
+	  tail -20 $(OUT)/logs/7_clean.log; echo "pnc: 7_clean failed, see $(OUT)/logs/7_clean.log"; exit 1; fi; \
+	echo "7_clean $$(( $$(date +%s) - start ))" >> $(OUT)/logs/times.txt; \
+	echo "pnc: 7_clean done in $$(( $$(date +%s) - start )) s"
+	@grep "^pnc: 7_clean" $(OUT)/logs/7_clean.log

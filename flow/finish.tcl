@@ -1,7 +1,7 @@
 # pnc final database, DEF and netlist
 
 source [file dirname [info script]]/common.tcl
-open_stage $out_dir/7_eco2.odb
+open_stage $out_dir/7_clean.odb
 
 # Connect every supply pin, fill included
 global_connect

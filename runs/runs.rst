@@ -118,5 +118,15 @@ uncertainty. A dash means the stage was not reached.
      - 0 router violations, LVS clean; ``drc`` not recorded
      - clock pin slew 159.5 ps on 37 pins
 
+   * - clean_first
+     - 268ef2f
+     - sign-off (SIGNOFF PASS)
+     - +10.8 ps
+     - 0
+     - +13.8 ps (SS), +4.0 ps (FF)
+     - 0
+     - none (258 rules)
+     - 8,065.6 um2 (sign-off), 60,001 cells
+
 Records: ``synth_first.rst``, ``place_first.rst``, ``groute_first.rst``, ``route_first.rst``,
-``close_first.rst``.
+``close_first.rst``, ``clean_first.rst``.

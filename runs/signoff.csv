@@ -1,16 +1,16 @@
 name,figure,value
 pnc,bench_latency_extra_cycles,12
 pnc,bench_samples_per_kcycle,925.22
-pnc,cell_area_um2,8755.51
+pnc,cell_area_um2,8065.61
 pnc,core_area_um2,56771
 pnc,die_area_um2,58236
 pnc,excepted_endpoints,3620
 pnc,exceptions,16
-pnc,hold_slack_ns,-0.057988
+pnc,hold_slack_ns,0.004041
 pnc,max_delays_ns,4.47
 pnc,period_ns,0.94118
-pnc,power_mw,88.0626
-pnc,setup_slack_ns,-0.016598
+pnc,power_mw,85.8488
+pnc,setup_slack_ns,0.010806
 pnc,synth_cells,50065
-pnc,timed_endpoints,35057
-pnc,wire_length_um,357127
+pnc,timed_endpoints,35097
+pnc,wire_length_um,367775

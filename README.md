@@ -7,53 +7,49 @@ a phase for every sample and derotates it with one complex multiply per lane. Tw
 carry the transmit precoder's 384-bit bus across the block. The design is about 50,000 cells and
 nine SRAMs.
 
-![Routed pnc](runs/close_first.png)
+![Routed pnc, M2 to M7 of the final GDS of run clean_first](runs/clean_first.png)
 
-The block is **not signed off**. The closure pass `close_first` (runs/close_first.rst) rebuilt it
-from the floorplan with the clock pins on the north edge, a power grid with M7 straps, a placement
-wire model fitted to extraction, scan chains reordered on the clock tree, the kit's hold cells and
-a timing ECO stage on the routed database. Before its ECO stage, sign-off's `slack`, `clocks` and
-`electrical` checks on the routed layout (commit 2c6c530) found setup -2.2 ps, hold down to
--11.9 ps at FF, port registers 52.1 ps from the mean clock arrival (over 47.1) and one slew pin. The whole
-sign-off run of the final layout after the ECO stage (commit 52d417e, `signoff run
-signoff/pnc.toml -D flow=build/close1`) passes setup, slew, port buffers, LVS, placement, grid,
-power, IR drop, equivalence and gate-level simulation, and DRC passed on two further window sets.
-It missed hold at FF by 1.4 ps on one path, and the clock pin slew at TT on 29 port registers whose
-clock pins the ECO stage moved up one tree level (159 ps against 60 ps). A second ECO round (commit
-03a14bc, `make eco2`) closed hold: setup +10.6 ps and hold +7.5 ps pass in every mode and corner by
-sign-off, with electrical, routing, LVS and IR drop passing on that layout. The clock pin slew stays at
-159.5 ps on 37 pins and is the one open item in signoff/pending; DRC of the second round's layout
-was not recorded. `make signoff`
-has not yet run from a clean checkout. The table gives each target against the latest measured
-figure, with the commit and run that produced it.
+**`pnc` is signed off; release 1.0 is not made.** `make signoff` from a clean checkout (run
+`clean_first`, runs/clean_first.rst, flow of commit 268ef2f) built the block from an empty build
+folder, and `signoff run signoff/pnc.toml` on its final layout answered **SIGNOFF PASS pnc**: 27
+checks passed, among them slack in every mode and corner, clocks, electrical, DRC, LVS, routing, IR
+drop, equivalence and gate-level simulation. The clone had no locked limits beside it, so its lock
+check was not applicable there; the lock check in the working copy passes. The metal-only revisions
+`pnc_eco1` and `pnc_eco2` are not signed off: their scripts, patched benches and configurations
+are in place, and the rewired netlist of `pnc_eco2` is proven equal to its patched RTL, but the
+change-1 mapping misses setup by 63.8 ps at SS (signoff/pending), so no revision was routed on the
+signed-off base and release 1.0, which needs all three levels, is not made.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Bench: every run on the RTL | pass | 10 of 10 pass | 80888c3, `route_first` sign-off |
-| Bench on the synthesized and final netlists | pass | pass | 80888c3, `route_first` sign-off (`gatesim`) |
-| Throughput, output samples per 1,000 cycles | at least 925.0 | 925.22 | 80888c3, bench `workload` |
-| Latency beyond five symbols | at most 24 cycles | 12 cycles | 80888c3, bench `workload` |
-| Line and branch coverage | 90% each | 100% and 99.24% | 80888c3, `route_first` sign-off |
-| Mutants caught, all and control | 85% and 70% | 30 of 30, 20 of 20 | 80888c3, `route_first` sign-off |
-| Setup, every mode, SS with OCV, extracted | no negative slack | passes (+10.6 ps) | 03a14bc, `close_first` second ECO round, sign-off |
-| Hold, every mode, SS, TT and FF, extracted | no negative slack | passes (worst +7.5 ps); after the first round -1.4 ps at FF | 03a14bc, `close_first` second ECO round, sign-off |
-| Port registers from their mean clock arrival | within 5% of the period (47.1 ps) | 35.5 ps SS, 28.4 ps FF | 52d417e, `close_first`, ECO stage report |
-| Register tree, SS extracted | skew about 40 ps aimed at | skew 108.7 ps, mean `clk` 343.6 ps, mean `aclk` 333.4 ps | 52d417e, `close_first` |
-| Hold buffers | under 5% of cells aimed at | 4,975 (8.3% of 59,710), against 9,519 (13%) before | 52d417e, `close_first`, `make hold-report` |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass | 52d417e, `close_first` sign-off (`electrical`) |
-| Global route overflow | none | 0 on every layer | 1b53757, `close_first` |
-| Router violations | none | 0 after detailed route and after the ECO route | 52d417e, `close_first` |
-| DRC of the power grid | none beyond a stock block's | 0 markers on two window sets (grid alone) | 1b53757, `make grid-check` |
-| LVS of the final layout | clean | clean | 52d417e, `close_first` sign-off |
-| DRC of the final layout | none beyond a stock block's | 0 markers on the windows of `--seed 2` and `--seed 3` | 52d417e, `close_first` |
-| Static IR drop per rail | at most 3% | pass | 52d417e, `close_first` sign-off (`ir`) |
-| Clock pin slew at TT | at most 60 ps | **159.5 ps on 37 pins** (the moved port registers) | 03a14bc, `close_first` second ECO round, sign-off (`clocks`) |
-| Outline | die 58,230 to 58,240 um2 | 341.28 x 170.64 um (58,236 um2) | 52d417e, `make check-final` |
-| Utilization at floorplan, and final | 52% at floorplan | 52.1%, and 54.6% routed | 52d417e, `close_first` |
-| SLVT share | at most 35% of cells | 0.9% | 52d417e, `make slvt-final` |
-| Spare cells | at least 2% of cell area, every point within 20 um | 2.62% (106 groups, 211.7 um2), farthest point 19.9 um | 52d417e, `make check-final` |
-| Scan shift through every chain | all 8 chains | 8 of 8 on the final netlist | 52d417e, `make scan-sim-final` |
-| No control output unknown after reset (Icarus) | none | none | 52d417e, `make xcheck` |
+| Sign-off verdict, `pnc` | SIGNOFF PASS | SIGNOFF PASS (27 passed) | 268ef2f, `clean_first` |
+| Bench: every run on the RTL | pass | 14 of 14 items | 268ef2f, `clean_first` sign-off |
+| Bench on the synthesized and final netlists | pass | 20 of 20 items | 268ef2f, `clean_first` sign-off (`gatesim`) |
+| Throughput, output samples per 1,000 cycles | at least 925.0 | 925.22 | 268ef2f, `clean_first` sign-off |
+| Latency beyond five symbols | at most 24 cycles | 12 cycles | 268ef2f, `clean_first` sign-off |
+| Coverage and mutants | the limits of signoff/pnc.limits.toml | pass | 268ef2f, `clean_first` sign-off |
+| Setup, every mode, SS with OCV, extracted | no negative slack | +10.8 ps | 268ef2f, `clean_first` sign-off |
+| Hold, every mode, SS, TT and FF, extracted | no negative slack | +13.8, +16.5 and +4.0 ps | 268ef2f, `clean_first` sign-off |
+| Port registers from their mean clock arrival | within 5% of the period (47.1 ps) | 42.5 ps at SS, 0 of 981 over | 268ef2f, `clean_first` sign-off (`clocks`) |
+| Clock pin slew at TT | at most 60 ps | 31.1 ps, 0 of 7,451 pins over | 268ef2f, `clean_first` sign-off (`clocks`) |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass; worst slew 315.9 ps of 320 | 268ef2f, `clean_first` sign-off (`electrical`) |
+| Register tree, SS extracted | skew about 40 ps aimed at | skew 114.1 ps, mean `clk` 343.9 ps, mean `aclk` 333.4 ps | 268ef2f, `clean_first`, second ECO round report |
+| Hold buffers | under 5% of cells aimed at | 5,222 (8.7% of 60,001): 497 scan input, 1,479 function data, 1,050 port, 2,196 macro input | 268ef2f, `clean_first`, `make hold-report` |
+| Global route overflow | none | 0 on every layer | 268ef2f, `clean_first` |
+| Router violations | none | 0 after the clean-up stage (8 after the second ECO round) | 268ef2f, `clean_first` |
+| DRC of the final layout | the kit's deck | 258 rules, no marker | 268ef2f, `clean_first` sign-off (`drc`) |
+| LVS of the final layout | clean | clean | 268ef2f, `clean_first` sign-off |
+| Static IR drop per rail | at most 3% | VDD 1.59%, VSS 1.46% | 268ef2f, `clean_first` sign-off (`ir`) |
+| Power, TT, workload | recorded | 85.85 mW | 268ef2f, `clean_first` sign-off |
+| Outline | die 58,230 to 58,240 um2 | 341.28 x 170.64 um (58,236 um2) | 268ef2f, `clean_first`, `make check-final` |
+| Utilization at floorplan, and final | 52% at floorplan | 52.1%, and 54.6% routed | 268ef2f, `clean_first`, `make check-final` |
+| SLVT share | at most 35% of cells | 0.9% (530 of 60,001) | 268ef2f, `clean_first`, `make slvt-final` |
+| Spare cells | at least 2% of cell area, every point within 20 um | 2.61% (106 groups, 211.7 um2), farthest point 19.9 um | 268ef2f, `clean_first`, `make check-final` |
+| Scan shift through every chain | all 8 chains | 8 of 8 on the final netlist | 268ef2f, `clean_first`, `make scan-sim-final` |
+| No control output unknown after reset (Icarus) | none | none | 268ef2f, `clean_first`, `make xcheck` |
+| `pnc_eco1`, `pnc_eco2`: setup at SS | no negative slack | **-63.8 ps** (`pnc_eco1` on `close_first`'s base, flow extraction) | 25326a3, revision script run on `close_first` |
+| `pnc_eco2`: rewired netlist against the patched RTL | equivalent | equivalent (sign-off `equiv`, 6 of 6, unrouted) | 25326a3, revision script run on `close_first` |
+| CI (`make ci` through `.ci/run`, empty HOME) | 20 minutes aimed at | passes in 28.4 min on a loaded machine | 9a0e26d |
 
 Two of the project's own checks stand in for targets that the sign-off command does not measure:
 `make check-final` (outline, utilization, keep-outs, pin sides, macro orientation, spare-cell area
@@ -82,15 +78,16 @@ sign-off tool. Nothing else is fetched.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants under `signoff`, the vector and error-analysis checks and the metal-only revisions' patched benches and early checks (`make eco-ci`), beside the flow through global placement with its constraint, macro and supply checks and `signoff --early` on the stitched database, then through detailed placement for the layout check (keep-outs hold only on a legal placement), and the own checks, each also on its bad input |
 | `make place` | synthesis and the own stages through detailed placement, into `build/pnc/` |
-| `make eco` | the flow on to the clock trees, global and detailed routing, fill, and the timing ECO stage on the routed database |
-| `make final` | the final database, netlist and GDS from the ECO stage |
-| `make signoff` | `make final`, the hand-off views, the own checks and reports on the final database and netlist, and `signoff run` on the routed GDS |
+| `make eco`, `make eco2`, `make route-clean` | the flow on to the clock trees, global and detailed routing, fill, the two timing ECO rounds on the routed database, and the rerouting of the nets that the last round's router report names |
+| `make final` | the final database, netlist and GDS from the routing clean-up |
+| `make signoff` | `make final` and the hand-off views, then flow/signoff.sh: the base's `signoff run` beside the metal-only revisions' layouts, their patched synthesis and views, the own checks of every level, the base-layer XOR and the revisions' `signoff run`; each run records its figures in runs/signoff.csv |
 | `make views` | the hand-off views in `build/pnc/views/`: LEF, Liberty at SS and FF, SPEF, SDC of both modes, netlist |
 | `make grid-check` | the power grid alone, filled and streamed, through the kit's DRC deck |
 | `make calibrate-rc` | fits the placement wire model to a routed run's SPEF and compares the two |
 | `make sta-extracted`, `make hold-report` | the final database's timing on its SPEF per mode and corner, and the hold buffers by endpoint kind |
 | `make xor`, `make spare-map`, `make handoff` | the base-layer XOR of a revision against the base, the spare-cell map (doc/spare_map.rst), and the hand-off package; each has a `-bad` target that must fail |
 | `make eco1-bench`, `make eco2-bench` | the patched benches of the metal-only revisions |
+| `make eco1-layout`, `make eco2-layout`, `make eco1-scan`, `make eco2-scan` | a revision's layout on the base's final database (flow/eco1.tcl, flow/eco2.tcl), and the scan shift through its chains |
 | `make bench` | the testbench's runs on the RTL under `signoff` |
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make check-layout` | holds a placed database to the floorplan and scan targets |
@@ -116,11 +113,12 @@ sign-off tool. Nothing else is fetched.
 
 ## Open items
 
-The open items stand in signoff/pending with their figures and causes. The clock pin slew on the
-port registers that the ECO stage moved up the tree is the one sign-off miss, and its cause at the
-worst pin is not found yet. The register tree's skew (108.7 ps)
-and the hold buffer share (8.3%) miss the figures aimed at: the gather slots of lanes 1 and 2 sit on
-gated trees 20 to 40 ps later than the ungated mean, and the spare flops in the spare columns are
-the latest sinks. The whole sign-off run of `close_first` and `make signoff` from a clean checkout
-are still to be recorded. The metal-only revisions have their patches, benches, configurations,
-XOR and spare map, but their ECO databases are not built yet. `runs/runs.rst` lists what has run.
+The open items of the sign-off stand in signoff/pending with their figures and causes: the setup
+miss of the change-1 mapping at both revisions. The revisions are therefore neither routed on the
+signed-off base nor signed off, their base-layer XOR on that base is not run, and release 1.0 is
+not made. Also open, and not sign-off misses: the register tree's skew (114.1 ps) and the hold
+buffer share miss the figures aimed at; the input ports' hold at FF depends on which register the
+constraints take as the mean arrival, which the flow's report and sign-off chose differently after
+the routing clean-up (-8.3 ps against +4.0 ps, runs/clean_first.rst); the worst data slew is 4 ps
+inside its limit; and CI takes longer than the 20 minutes aimed at. `runs/runs.rst` lists what
+has run.

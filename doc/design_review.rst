@@ -30,8 +30,11 @@ bench run or flow run that covers it. Bench runs are the ``+test=`` runs of ``tb
      - each forward-state word stores its measurement's quality bit, and each lane registers the two
        bits beside its slope load (``SLOPE_QUALITY``)
      - bench runs ``measurements`` and ``history`` (stored bits and ``SLOPE_QUALITY``), and the
-       ``quality`` run on the patched RTL of ``pnc_eco1`` (``make eco1-bench``); the change-1
-       equivalence proof on the respin database is not run yet
+       ``quality`` run on the patched RTL of ``pnc_eco1`` (``make eco1-bench``, in CI); sign-off's
+       ``equiv`` proved the rewired netlist of ``pnc_eco2`` (changes 1 and 2, flow/eco2.tcl on the
+       final layout of ``close_first``, before routing) equal to its patched RTL, 6 of 6 items. Not
+       run yet: the proof of ``pnc_eco1`` alone and of either routed revision, since the change-1
+       mapping misses setup (signoff/pending)
    * - R3
      - A status bit set on "next phase not ready" fires in normal operation whenever a measurement
        is still on its way
@@ -39,8 +42,9 @@ bench run or flow run that covers it. Bench runs are the ``+test=`` runs of ``tb
      - change 2 taps each lane's hold net (a centre reached with its entry missing), which is a net
        of its own in the base
      - base: the hold net is kept in synthesis; the ``late_phase`` run on the patched RTL of
-       ``pnc_eco2`` (``make eco2-bench``), with a late measurement that sets the bit and an on-time one
-       at the latest legal time that leaves it clear
+       ``pnc_eco2`` (``make eco2-bench``, in CI), with a late measurement that sets the bit and an
+       on-time one at the latest legal time that leaves it clear; the rewired netlist of
+       ``pnc_eco2``, which sets the flag from ``hold[3:0]``, is proven equal to that RTL (see R2)
    * - R4
      - A synchronous reset gave no clock edge to registers behind a closed clock gate
      - serious
@@ -93,8 +97,11 @@ bench run or flow run that covers it. Bench runs are the ``+test=`` runs of ``tb
      - minor
      - each spare group's flop sits on a ``clk`` leaf in a ``clk`` chain, and a set wins over a clear
      - the floorplan check script (spare flop clocks) and the ``late_phase`` run of ``pnc_eco2``, whose
-       set and clear in one cycle leave the bit set; the spare flop's leaf on the respin is not
-       checked yet
+       set and clear in one cycle leave the bit set; on the respin, flow/eco2.tcl takes only a
+       spare flop whose clock comes from the ``clk`` port through buffers alone, and chose
+       ``spare_64_17`` on the leaf ``clknet_leaf_387_clk_trunk7466_regs``, 9.4 um from
+       ``response_data[4]``, on the final layouts of ``close_first`` and ``clean_first``; sign-off's
+       ``frozen`` check of the routed ``pnc_eco2`` (clock tree unchanged) is not recorded yet
    * - R13
      - The core centre, planned as the clock root, lies inside a buffer macro
      - minor

@@ -32,9 +32,9 @@ bench run or flow run that covers it. Bench runs are the ``+test=`` runs of ``tb
      - bench runs ``measurements`` and ``history`` (stored bits and ``SLOPE_QUALITY``), and the
        ``quality`` run on the patched RTL of ``pnc_eco1`` (``make eco1-bench``, in CI); sign-off's
        ``equiv`` proved the rewired netlist of ``pnc_eco2`` (changes 1 and 2, flow/eco2.tcl on the
-       final layout of ``close_first``, before routing) equal to its patched RTL, 6 of 6 items. Not
-       run yet: the proof of ``pnc_eco1`` alone and of either routed revision, since the change-1
-       mapping misses setup (signoff/pending)
+       final layout of ``close_first``, before routing) equal to its patched RTL, 6 of 6 items, and
+       again the routed ``pnc_eco2`` on the signed-off base of run ``clean_first``. Not run yet: the
+       proof of ``pnc_eco1`` alone; both revisions miss setup (signoff/pending)
    * - R3
      - A status bit set on "next phase not ready" fires in normal operation whenever a measurement
        is still on its way
@@ -100,8 +100,9 @@ bench run or flow run that covers it. Bench runs are the ``+test=`` runs of ``tb
        set and clear in one cycle leave the bit set; on the respin, flow/eco2.tcl takes only a
        spare flop whose clock comes from the ``clk`` port through buffers alone, and chose
        ``spare_64_17`` on the leaf ``clknet_leaf_387_clk_trunk7466_regs``, 9.4 um from
-       ``response_data[4]``, on the final layouts of ``close_first`` and ``clean_first``; sign-off's
-       ``frozen`` check of the routed ``pnc_eco2`` (clock tree unchanged) is not recorded yet
+       ``response_data[4]``, on the final layouts of ``close_first`` and ``clean_first``, and sign-off's
+       ``frozen`` check of the routed ``pnc_eco2`` of run ``clean_first`` holds the clock tree to
+       the base's (11 of 11 items); ``make eco2-scan`` shifts through all 8 chains of that revision
    * - R13
      - The core centre, planned as the clock root, lies inside a buffer macro
      - minor

@@ -109,12 +109,38 @@ guard on the input ports in the ECO stage is not written yet.
 Metal-only revisions
 --------------------
 
-The revision scripts ran on ``close_first``'s final layout before this run. ``pnc_eco1`` used 70
-spare cells, rerouted 158 nets, and ended with 16 router violations and setup -63.8 ps at SS on
+The revision scripts first ran on ``close_first``'s final layout. ``pnc_eco1`` used 70 spare cells,
+rerouted 158 nets, and ended with 16 router violations and setup -63.8 ps at SS on
 ``u_interp1/phase[15]``: change 1 gates the phase logic behind the late ``advance`` net with a
-spare NAND2 and a spare AND2 that drives 22 loads. Sign-off's ``equiv`` proved the rewired
-``pnc_eco2`` netlist (changes 1 and 2, 94 spare cells, unrouted) equal to its patched RTL.
-A second mapping that forces the slope to zero where it enters the accumulator also passed
-``equiv`` (124 spare cells), but 49 of its gates lie over 20 um from their nets and a placement
-estimate put it at -97 ps through the 17 loads of one spare OR2, so it was not committed. The
-revisions were not routed on this run's base.
+spare NAND2 and a spare AND2 that drives 22 loads. A second mapping that forces the slope to zero
+where it enters the accumulator passed sign-off's ``equiv`` (124 spare cells, unrouted), but 49 of
+its gates lie over 20 um from their nets and a placement estimate put it at -97 ps through the 17
+loads of one spare OR2, so it was not committed.
+
+On this run's signed-off base, ``make eco2-layout`` built ``pnc_eco2`` (changes 1 and 2) at 8
+threads in 50 min: 94 spare cells, 0 cells added, removed, resized or moved, 209 nets rerouted.
+The router stopped once on a pin without access (DRT-1231) and ended its second pass with 8
+violations. ``pnc_eco1`` was not built on this base. Sign-off was run on ``pnc_eco2`` with
+``--only frozen,equiv,slack,routing``, not whole:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``frozen`` (base layers, placement, clock tree, pins, pin order, outline against the base's
+       final database)
+     - pass, 11 of 11 items
+   * - ``equiv`` (routed netlist against the synthesized patched RTL)
+     - pass, 6 of 6 items
+   * - ``slack``
+     - setup -61.8 ps at SS on 17 endpoints (504 ps in all): the worst is change 2's flag
+       ``spare_64_17/D`` from ``u_axil/request_write`` through the write-one-to-clear decode, then
+       the change-1 phase paths (``u_interp1/phase[15]`` -52.9 ps); every other item passes
+   * - ``routing``
+     - ROUTING_RESULT
+
+Own checks of ``pnc_eco2``: ``make eco2-scan`` shifts through all 8 chains (PASS), and ``make xor
+REVISION=pnc_eco2`` finds 0 differences on each of the 33 layers below M1 (runs/pnc_eco2_xor.txt,
+137 s). The flag of change 2 is ``spare_64_17`` on the ``clk`` leaf
+``clknet_leaf_387_clk_trunk7466_regs``, 9.4 um from ``response_data[4]``.

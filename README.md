@@ -15,10 +15,13 @@ folder, and `signoff run signoff/pnc.toml` on its final layout answered **SIGNOF
 checks passed, among them slack in every mode and corner, clocks, electrical, DRC, LVS, routing, IR
 drop, equivalence and gate-level simulation. The clone had no locked limits beside it, so its lock
 check was not applicable there; the lock check in the working copy passes. The metal-only revisions
-`pnc_eco1` and `pnc_eco2` are not signed off: their scripts, patched benches and configurations
-are in place, and the rewired netlist of `pnc_eco2` is proven equal to its patched RTL, but the
-change-1 mapping misses setup by 63.8 ps at SS (signoff/pending), so no revision was routed on the
-signed-off base and release 1.0, which needs all three levels, is not made.
+`pnc_eco1` and `pnc_eco2` are not signed off. `pnc_eco2` (changes 1 and 2) was built on the
+signed-off base by its script: 94 spare cells rewired, no cell added or moved, 209 nets rerouted;
+sign-off's `frozen` and `equiv` checks pass on it, its base-layer XOR shows 0 differences on all 33
+layers below M1, and its scan chains shift; but it misses setup by 61.8 ps at SS on 17 endpoints
+(change 2's flag behind the write decode, and change 1's phase paths) and its router left 8
+violations (signoff/pending). `pnc_eco1` was built only on the earlier `close_first` base (setup
+-63.8 ps). Release 1.0, which needs all three levels, is not made.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -47,8 +50,12 @@ signed-off base and release 1.0, which needs all three levels, is not made.
 | Spare cells | at least 2% of cell area, every point within 20 um | 2.61% (106 groups, 211.7 um2), farthest point 19.9 um | 268ef2f, `clean_first`, `make check-final` |
 | Scan shift through every chain | all 8 chains | 8 of 8 on the final netlist | 268ef2f, `clean_first`, `make scan-sim-final` |
 | No control output unknown after reset (Icarus) | none | none | 268ef2f, `clean_first`, `make xcheck` |
-| `pnc_eco1`, `pnc_eco2`: setup at SS | no negative slack | **-63.8 ps** (`pnc_eco1` on `close_first`'s base, flow extraction) | 25326a3, revision script run on `close_first` |
-| `pnc_eco2`: rewired netlist against the patched RTL | equivalent | equivalent (sign-off `equiv`, 6 of 6, unrouted) | 25326a3, revision script run on `close_first` |
+| `pnc_eco2`: setup at SS | no negative slack | **-61.8 ps**, 17 endpoints | 268ef2f, `clean_first`, `signoff --only frozen,equiv,slack,routing` |
+| `pnc_eco2`: frozen base layers, placement, clock tree, pins, outline | unchanged | 11 of 11 items pass | 268ef2f, `clean_first`, same run |
+| `pnc_eco2`: routed netlist against the patched RTL | equivalent | equivalent, 6 of 6 items | 268ef2f, `clean_first`, same run |
+| `pnc_eco2`: base-layer XOR against the base | no difference | 0 on each of 33 layers | 268ef2f, `clean_first`, `make xor` (runs/pnc_eco2_xor.txt) |
+| `pnc_eco2`: spare cells used, nets rerouted, router violations | none left | 94, 209, **8** | 268ef2f, `clean_first`, `make eco2-layout` |
+| `pnc_eco1`: setup at SS | no negative slack | **-63.8 ps** (flow extraction) | 25326a3, revision script run on `close_first` |
 | CI (`make ci` through `.ci/run`, empty HOME) | 20 minutes aimed at | passes in 28.4 min on a loaded machine | 9a0e26d |
 
 Two of the project's own checks stand in for targets that the sign-off command does not measure:
@@ -114,9 +121,9 @@ sign-off tool. Nothing else is fetched.
 ## Open items
 
 The open items of the sign-off stand in signoff/pending with their figures and causes: the setup
-miss of the change-1 mapping at both revisions. The revisions are therefore neither routed on the
-signed-off base nor signed off, their base-layer XOR on that base is not run, and release 1.0 is
-not made. Also open, and not sign-off misses: the register tree's skew (114.1 ps) and the hold
+misses of both revisions (the change-1 mapping gates the phase logic behind the late advance net;
+change 2's flag sits behind the AXI write decode). The revisions are not signed off, `pnc_eco2`'s
+router left 8 violations, `make handoff` has not run, and release 1.0 is not made. Also open, and not sign-off misses: the register tree's skew (114.1 ps) and the hold
 buffer share miss the figures aimed at; the input ports' hold at FF depends on which register the
 constraints take as the mean arrival, which the flow's report and sign-off chose differently after
 the routing clean-up (-8.3 ps against +4.0 ps, runs/clean_first.rst); the worst data slew is 4 ps

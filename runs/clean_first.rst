@@ -136,9 +136,11 @@ violations. ``pnc_eco1`` was not built on this base. Sign-off was run on ``pnc_e
    * - ``slack``
      - setup -61.8 ps at SS on 17 endpoints (504 ps in all): the worst is change 2's flag
        ``spare_64_17/D`` from ``u_axil/request_write`` through the write-one-to-clear decode, then
-       the change-1 phase paths (``u_interp1/phase[15]`` -52.9 ps); every other item passes
+       the change-1 phase paths (``u_interp1/phase[15]`` -52.9 ps); every other item passes, hold
+       +6.7 ps
    * - ``routing``
-     - ROUTING_RESULT
+     - pass, 5 of 5 items, although the router's own report lists 8 violations; the DRC deck,
+       which would judge them, was not run on this revision
 
 Own checks of ``pnc_eco2``: ``make eco2-scan`` shifts through all 8 chains (PASS), and ``make xor
 REVISION=pnc_eco2`` finds 0 differences on each of the 33 layers below M1 (runs/pnc_eco2_xor.txt,

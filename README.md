@@ -20,7 +20,7 @@ signed-off base by its script: 94 spare cells rewired, no cell added or moved, 2
 sign-off's `frozen` and `equiv` checks pass on it, its base-layer XOR shows 0 differences on all 33
 layers below M1, and its scan chains shift; but it misses setup by 61.8 ps at SS on 17 endpoints
 (change 2's flag behind the write decode, and change 1's phase paths) and its router left 8
-violations (signoff/pending). `pnc_eco1` was built only on the earlier `close_first` base (setup
+violations, which sign-off's routing check passes but the DRC deck has not judged (signoff/pending). `pnc_eco1` was built only on the earlier `close_first` base (setup
 -63.8 ps). Release 1.0, which needs all three levels, is not made.
 
 | Target | Limit | Measured | Commit, run |
@@ -54,7 +54,7 @@ violations (signoff/pending). `pnc_eco1` was built only on the earlier `close_fi
 | `pnc_eco2`: frozen base layers, placement, clock tree, pins, outline | unchanged | 11 of 11 items pass | 268ef2f, `clean_first`, same run |
 | `pnc_eco2`: routed netlist against the patched RTL | equivalent | equivalent, 6 of 6 items | 268ef2f, `clean_first`, same run |
 | `pnc_eco2`: base-layer XOR against the base | no difference | 0 on each of 33 layers | 268ef2f, `clean_first`, `make xor` (runs/pnc_eco2_xor.txt) |
-| `pnc_eco2`: spare cells used, nets rerouted, router violations | none left | 94, 209, **8** | 268ef2f, `clean_first`, `make eco2-layout` |
+| `pnc_eco2`: spare cells used, nets rerouted, router violations | none left | 94, 209, **8** (sign-off `routing` passes, 5 of 5; DRC not run) | 268ef2f, `clean_first`, `make eco2-layout` |
 | `pnc_eco1`: setup at SS | no negative slack | **-63.8 ps** (flow extraction) | 25326a3, revision script run on `close_first` |
 | CI (`make ci` through `.ci/run`, empty HOME) | 20 minutes aimed at | passes in 28.4 min on a loaded machine | 9a0e26d |
 

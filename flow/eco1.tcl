@@ -318,11 +318,16 @@ proc change_1_smoother {} {
 
 # Change 1, interpolator: the accumulator advances only while both slope quality bits are 1
 # The phase registers' logic is shared by synthesis among many nets, so rd_valid is replaced by
-# rd_valid & ~hold_phase in that logic alone, where hold_phase = advance & ~(slope_quality == 3).
-# With rd_valid low the logic keeps the phase, and a load implies ~advance, so loads are as before.
+# rd_valid & ~hold_phase in that logic alone. In the base, advance = rd_valid & ~load, and any hold
+# term H with rd_valid & ~H = rd_valid & (load | slope_quality == 3) serves; with the net ~load
+# that synthesis ANDs with rd_valid into advance, H = ~load & quality_low, which leaves rd_valid
+# out of the control terms. With rd_valid low the logic keeps the phase, and H implies ~load, so
+# loads are as before.
 # Every net that enters the logic only the phase registers use is gated by its value at
-# rd_valid = 0: AND with ~hold_phase for 0, OR with hold_phase for 1, and a rebuilt driver with
-# gated inputs otherwise.
+# rd_valid = 0: AND with ~H for 0, OR with H for 1, and a rebuilt driver with gated inputs
+# otherwise. Where ~load is 1 at rd_valid = 0, it keeps its value under the change, and so does
+# every net that depends on rd_valid only through it: those keep their drivers.
+# The gates take a share of the loads each, up to gated_fanout, so that each stays fast.
 proc change_1_lane {lane} {
   set registers [named_insts "^u_interp$lane/phase\\\[\\d+\\\]\\\$"]
   if {[llength $registers] != 24} { utl::error FLW 75 "lane $lane has [llength $registers] phase registers" }
@@ -352,8 +357,22 @@ proc change_1_lane {lane} {
     }
   }
 
-  # The cells that compute advance keep their original inputs
-  foreach name [dict keys [fanin_cone [list $advance] $exclusive]] { dict unset exclusive $name }
+  # Values at rd_valid = 0, and the control terms
+  set ::lane_valid $valid
+  set ::lane_cut [dict create]
+  set ::lane_depends [dict create]
+  set ::lane_values [dict create [$valid getName] 0]
+  set ::lane_gated [dict create]
+  set ::lane_control [dict create advance $advance lane $lane]
+  set term [lane_control term]
+
+  # The cells that compute the control term keep their original inputs
+  foreach name [dict keys [fanin_cone [list $term] $exclusive]] { dict unset exclusive $name }
+  if {$term ne $advance && [value_at_rest $term] eq "1"} {
+    set ::lane_cut [dict create [$term getName] 1]
+    set ::lane_depends [dict create]
+    set ::lane_values [dict create [$valid getName] 0 [$term getName] 1]
+  }
 
   # Nets entering that logic, and the loads they have in it
   set entering [dict create]
@@ -365,35 +384,117 @@ proc change_1_lane {lane} {
     if {$source ne "" && [dict exists $exclusive [[$source getInst] getName]]} continue
     dict lappend entering [$net getName] $iterm
   }
-
-  # Values at rd_valid = 0
-  set ::lane_valid $valid
-  set ::lane_values [dict create [$valid getName] 0]
-  set ::lane_gated [dict create]
-  set ::lane_control [dict create advance $advance lane $lane]
+  # Entering nets equal to ~load or load, found by simulation on random words and left to the
+  # equivalence proof, keep their drivers as well; so do nets that depend on rd_valid only
+  # through them.
+  if {[dict size $::lane_cut]} {
+    set ::sim_words [dict create]
+    set reference [simulate $term]
+    set equal {}
+    foreach name [dict keys $entering] {
+      set net [named_net [plain $name]]
+      if {![depends_on_valid $net]} continue
+      set word [simulate $net]
+      if {$word == $reference || $word == ($reference ^ $::sim_mask)} {
+        dict set ::lane_cut [$net getName] 1
+        dict set ::lane_values [$net getName] [expr {$word == $reference ? 1 : 0}]
+        lappend equal [plain $name]
+      }
+    }
+    set ::lane_depends [dict create]
+    if {[llength $equal]} { puts "pnc: change 1 lane $lane keeps [join $equal {, }], equal to the term or its inverse" }
+  }
   set count 0
   foreach name [lsort [dict keys $entering]] {
     set net [named_net [plain $name]]
     if {![depends_on_valid $net]} continue
     set iterms [dict get $entering $name]
-    set cells [lmap iterm $iterms { $iterm getInst }]
-    set result [gated $net $cells]
+    foreach share [load_shares $iterms $::gated_fanout] {
+      set cells [lmap iterm $share { $iterm getInst }]
+      set ::lane_gated [dict create]
+      set result [gated $net $cells]
 
-    # Give a gate that takes over many loads a buffer, as repair gave the net it replaces
-    if {[llength $iterms] > $::gated_fanout && [gate_in_reach BUF [list $result] $cells]} {
-      set result [make_gate BUF [list $result] [$result getName]_buffer $cells]
+      # Give a gate that takes over many loads a buffer, as repair gave the net it replaces
+      if {[llength $share] > $::buffered_fanout && [gate_in_reach BUF [list $result] $cells]} {
+        set result [make_gate BUF [list $result] [$result getName]_buffer $cells]
+      }
+      move_loads $share $result
+      incr count
     }
-    move_loads $iterms $result
-    incr count
   }
-  puts "pnc: change 1 lane $lane holds the phase through $count gated nets into [dict size $exclusive] cells"
+  puts "pnc: change 1 lane $lane holds the phase with [plain [$term getName]] through $count gates into\
+    [dict size $exclusive] cells"
 }
 
-# Whether a net depends on the lane's rd_valid through combinational cells
+# Loads split into shares of up to size pins, each of nearby cells, in order along x and then y
+proc load_shares {iterms size} {
+  set count [expr {([llength $iterms] + $size - 1) / $size}]
+  if {$count <= 1} { return [list $iterms] }
+  set sorted [lsort -command compare_place $iterms]
+  set shares {}
+  set each [expr {int(ceil([llength $sorted] / double($count)))}]
+  for {set i 0} {$i < [llength $sorted]} {incr i $each} {
+    lappend shares [lrange $sorted $i [expr {$i + $each - 1}]]
+  }
+  return $shares
+}
+
+proc compare_place {a b} {
+  lassign [centre [$a getInst]] ax ay
+  lassign [centre [$b getInst]] bx by
+  if {$ax != $bx} { return [expr {$ax < $bx ? -1 : 1}] }
+  expr {$ay < $by ? -1 : ($ay > $by ? 1 : 0)}
+}
+
+# Values of a net on 256 random input vectors, one bit each, from the registers, ports and ties
+# through combinational cells
+set sim_mask [expr {(1 << 256) - 1}]
+expr {srand(7)}
+proc simulate {net} {
+  set name [$net getName]
+  if {[dict exists $::sim_words $name]} { return [dict get $::sim_words $name] }
+  set iterm [driver $net]
+  if {$iterm eq "" || ![combinational [$iterm getInst]]} {
+    set word 0
+    for {set i 0} {$i < 8} {incr i} { set word [expr {($word << 32) | int(rand() * 4294967296.0)}] }
+    dict set ::sim_words $name $word
+    return $word
+  }
+  set inst [$iterm getInst]
+  set function [pin_function $inst [[$iterm getMTerm] getName]]
+  set expression ""
+  foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[!*+^()]} $function] {
+    if {[regexp {^[A-Za-z_]} $token]} {
+      set input [$inst findITerm $token]
+      set input_net [$input getNet]
+      append expression [expr {$input_net eq "NULL" ? 0 : [simulate $input_net]}]
+    } else {
+      append expression [string map {! "~" * " & " + " | " ^ " ^ "} $token]
+    }
+  }
+  set word [expr "($expression) & $::sim_mask"]
+  dict set ::sim_words $name $word
+  return $word
+}
+
+# Whether a net is rd_valid or a copy of it through buffers and inverters
+proc valid_copy {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq $::lane_valid} { return 1 }
+    set iterm [driver $net]
+    if {$iterm eq "" || ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    set net [[[$iterm getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Whether a net depends on the lane's rd_valid through combinational cells, other than through
+# the ~load cut
 proc depends_on_valid {net} {
   set name [$net getName]
   if {[dict exists $::lane_depends $name]} { return [dict get $::lane_depends $name] }
   dict set ::lane_depends $name 0
+  if {[dict exists $::lane_cut $name]} { return 0 }
   set result [expr {$net eq $::lane_valid}]
   set iterm [driver $net]
   if {!$result && $iterm ne "" && [combinational [$iterm getInst]]} {
@@ -407,7 +508,6 @@ proc depends_on_valid {net} {
   dict set ::lane_depends $name $result
   return $result
 }
-set lane_depends [dict create]
 
 # Value of a net with rd_valid at 0 and every other source unknown
 proc value_at_rest {net} {
@@ -427,30 +527,72 @@ proc value_at_rest {net} {
   return $value
 }
 
-# The control terms of a lane, built once: ~hold_phase and hold_phase
+# The control terms of a lane, built once: the term ANDed with quality_low into H, H and ~H
 proc lane_control {which} {
   if {[dict exists $::lane_control $which]} { return [dict get $::lane_control $which] }
   set lane [dict get $::lane_control lane]
   set advance [dict get $::lane_control advance]
   set near [list [[driver $advance] getInst]]
-  if {$which eq "quality_low"} {
+  if {$which eq "term"} {
+    set net [not_load $advance]
+    if {$net eq ""} { set net [built_not_load $advance $near $lane] }
+    if {$net eq ""} { set net $advance }
+  } elseif {$which eq "quality_low"} {
     set bits [lmap bit {0 1} { pin_net [named_inst "^u_interp$lane/slope_quality\\\[$bit\\\]\\\$"] QN }]
-    set true_bits [lmap bit $bits { inverted $bit }]
-    if {"" in $true_bits} {
-      set net [make_gate OR2 $bits eco1_lane${lane}_quality_low $near]
-    } else {
-      set net [make_gate NAND2 $true_bits eco1_lane${lane}_quality_low $near]
-    }
+    set net [make_gate OR2 $bits eco1_lane${lane}_quality_low $near]
   } elseif {$which eq "keep"} {
-    set net [make_gate NAND2 [list $advance [lane_control quality_low]] eco1_lane${lane}_keep $near]
+    set net [make_gate NAND2 [list [lane_control term] [lane_control quality_low]] eco1_lane${lane}_keep $near]
   } else {
-    set net [make_gate AND2 [list $advance [lane_control quality_low]] eco1_lane${lane}_hold $near]
+    set net [make_gate AND2 [list [lane_control term] [lane_control quality_low]] eco1_lane${lane}_hold $near]
   }
   dict set ::lane_control $which $net
   return $net
 }
 
-# A net as it would be with rd_valid replaced by rd_valid & ~hold_phase
+# The net ~load that advance is the AND of with a copy of rd_valid, or nothing
+proc not_load {advance} {
+  set iterm [driver $advance]
+  while {$iterm ne "" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    set iterm [driver [[[$iterm getInst] findITerm A] getNet]]
+  }
+  if {$iterm eq ""} { return "" }
+  set inst [$iterm getInst]
+  set inputs [lmap input [$inst getITerms] { if {[$input isInputSignal]} { set input } else continue }]
+  if {[llength $inputs] != 2} { return "" }
+  set function [pin_function $inst [[$iterm getMTerm] getName]]
+  foreach pair [list $inputs [lreverse $inputs]] {
+    lassign $pair valid_pin other_pin
+    if {![valid_copy [$valid_pin getNet]] || [value_at_rest [$valid_pin getNet]] ne "0"} continue
+    set a [[$valid_pin getMTerm] getName]
+    set b [[$other_pin getMTerm] getName]
+    set is_and 1
+    foreach {va vb out} {0 0 0 0 1 0 1 0 0 1 1 1} {
+      if {[evaluate $function [dict create $a $va $b $vb]] ne $out} { set is_and 0 }
+    }
+    if {$is_and} { return [$other_pin getNet] }
+  }
+  return ""
+}
+
+# Where advance = ~(a & b | ~rd_valid), as an inverter of an AO21 with a copy of ~rd_valid, the
+# term ~load = NAND2(a, b) is built on a spare cell beside advance's driver
+proc built_not_load {advance near lane} {
+  set iterm [driver $advance]
+  if {$iterm eq "" || ![string match INV* [[[$iterm getInst] getMaster] getName]]} { return "" }
+  set iterm [driver [[[$iterm getInst] findITerm A] getNet]]
+  if {$iterm eq "" || ![string match AO21* [[[$iterm getInst] getMaster] getName]]} { return "" }
+  set inst [$iterm getInst]
+  foreach combo {0 1 2 3 4 5 6 7} {
+    set values [dict create A1 [expr {$combo & 1}] A2 [expr {($combo >> 1) & 1}] B [expr {$combo >> 2}]]
+    set expected [expr {(($combo & 1) && (($combo >> 1) & 1)) || ($combo >> 2)}]
+    if {[evaluate [pin_function $inst Y] $values] != $expected} { return "" }
+  }
+  set b [[$inst findITerm B] getNet]
+  if {![valid_copy $b] || [value_at_rest $b] ne "1"} { return "" }
+  make_gate NAND2 [list [[$inst findITerm A1] getNet] [[$inst findITerm A2] getNet]] eco1_lane${lane}_not_load $near
+}
+
+# A net as it would be with rd_valid replaced by rd_valid & ~H
 proc gated {net {near {}}} {
   set name [$net getName]
   if {[dict exists $::lane_gated $name]} { return [dict get $::lane_gated $name] }
@@ -471,28 +613,21 @@ proc gated {net {near {}}} {
     return $result
   }
 
-  # The hold term is folded into an AO22 or AOI22 where one is within reach, which saves a gate
-  # level on the late advance path. An inverted net is gated by its inverter's input.
-  set advance [dict get $::lane_control advance]
-  set input [expr {$kind eq "INV" ? [[$inst findITerm A] getNet] : ""}]
-  if {$kind eq "INV" && $value eq "0"} {
-    set folded [list $advance [lane_control quality_low] $input]
-    if {[gate_in_reach AOI21 $folded $near]} {
-      set result [make_gate AOI21 $folded $label $near]
-    } else {
-      set result [make_gate NOR2 [list $input [lane_control hold]] $label $near]
-    }
-  } elseif {$kind eq "INV" && $value eq "1"} {
-    set result [make_gate NAND2 [list $input [lane_control keep]] $label $near]
+  # H = term & quality_low is folded into an AO21 or AOI21, which takes the late term through one
+  # gate: n | H = AO21(term, quality_low, n) for 1, and n & ~H = AOI21(term, quality_low, ~n) for 0,
+  # where ~n is at hand as an inverter's input or output. Otherwise a shared H or ~H serves.
+  set input [expr {$kind eq "INV" ? [[$inst findITerm A] getNet] : [inverted $net]}]
+  set folded [list [lane_control term] [lane_control quality_low]]
+  if {$value eq "1" && [gate_in_reach AO21 [concat $folded [list $net]] $near]} {
+    set result [make_gate AO21 [concat $folded [list $net]] $label $near]
+  } elseif {$value eq "0" && $input ne "" && [gate_in_reach AOI21 [concat $folded [list $input]] $near]} {
+    set result [make_gate AOI21 [concat $folded [list $input]] $label $near]
+  } elseif {$kind eq "INV" && $value eq "0"} {
+    set result [make_gate NOR2 [list $input [lane_control hold]] $label $near]
   } elseif {$value eq "0"} {
     set result [make_gate AND2 [list $net [lane_control keep]] $label $near]
   } elseif {$value eq "1"} {
-    set folded [list $advance [lane_control quality_low] $net]
-    if {[gate_in_reach AO21 $folded $near]} {
-      set result [make_gate AO21 $folded $label $near]
-    } else {
-      set result [make_gate OR2 [list $net [lane_control hold]] $label $near]
-    }
+    set result [make_gate OR2 [list $net [lane_control hold]] $label $near]
   } else {
     set pins [dict create AND2 {A B} OR2 {A B} NAND2 {A B} NOR2 {A B} XOR2 {A B} INV {A} BUF {A} \
       AO21 {A1 A2 B} AOI21 {A1 A2 B} AO22 {A1 A2 B1 B2} AOI22 {A1 A2 B1 B2}]
@@ -507,7 +642,17 @@ proc gated {net {near {}}} {
 }
 
 # Index the design, then open the round
-open_routed $revision $base_db $base_spef
+# A trial run (PNC_ECO_STEP=trial) maps the changes on a placed database with placement parasitics
+# and reports the timing that they leave, to judge a mapping before the base is routed.
+set trial [expr {[info exists ::env(PNC_ECO_STEP)] && $::env(PNC_ECO_STEP) eq "trial"}]
+if {$trial} {
+  open_corners $::env(PNC_TRIAL_DB)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  record_layout
+} else {
+  open_routed $revision $base_db $base_spef
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set insts [dict create]
@@ -515,18 +660,16 @@ foreach inst [$block getInsts] { dict set insts [plain [$inst getName]] $inst }
 set inst_names [dict keys $insts]
 set functions [dict create]
 set spares_used {}
-set gated_fanout 16
+set gated_fanout 64
+set buffered_fanout 12
 read_spares
-begin_edits $revision
+if {!$trial} { begin_edits $revision }
 
 # Make the changes
 foreach change $revision_changes {
   if {$change == 1} {
     change_1_smoother
-    foreach lane {0 1 2 3} {
-      set lane_depends [dict create]
-      change_1_lane $lane
-    }
+    foreach lane {0 1 2 3} { change_1_lane $lane }
   } else {
     change_$change
   }
@@ -546,6 +689,13 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
 }
 write_verilog -remove_cells $physical_cells $out_dir/6_rewired.v
 puts "pnc: wrote $out_dir/6_rewired.v"
+if {$trial} {
+  save_stage 6_final
+  estimate_parasitics -placement
+  report_checks -corner slow -path_delay max -group_path_count 8 -endpoint_path_count 1 -digits 1 -fields {fanout cap}
+  report_corners $revision
+  exit
+}
 if {[info exists ::env(PNC_ECO_STEP)] && $::env(PNC_ECO_STEP) eq "netlist"} { exit }
 
 # Route the changed nets

@@ -19,15 +19,47 @@ proc on_clk_leaf {inst} {
   return 0
 }
 
+# The copy of a net through its buffer tree whose driver lies nearest a point, so that a new load
+# taps a leaf nearby instead of loading the root
+proc nearest_copy {net point} {
+  set best [list 1e30 $net]
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set source [driver $net]
+    if {$source ne ""} {
+      lassign [centre [$source getInst]] x y
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    foreach load [loads $net] {
+      set inst [$load getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        lappend nets [pin_net $inst Y]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
 # Change 2, late-phase flag in STATUS bit 4
-# The flag is a free spare flop on a clk leaf near the register read, already in its scan chain,
-# so only its D and its output are wired: late_phase <= ~core_reset & (late_phase & ~clear | hold != 0),
-# and the read of STATUS ORs the flag into response_data[4].
+# The flag is a free spare flop on a clk leaf, already in its scan chain, so only its D and its
+# output are wired: late_phase <= ~core_reset & (late_phase & ~clear | hold != 0), and the read of
+# STATUS ORs the flag into response_data[4].
+# The hold nets and the clear decode have no load in the base and arrive late, while the flag's
+# own output has most of a cycle to reach the register read. So the flop is taken nearest to the
+# drivers of the four hold nets and of the clear decode, and the flag travels to the read.
 proc change_2 {} {
   global spare_free
   set response [named_inst {^u_regs/response_data\[4\]\$}]
   set clear [named_net u_regs/status_clear_reserved]
-  set target [centre $response]
+  set sources [list [[driver $clear] getInst] [[driver $clear] getInst]]
+  foreach lane {0 1 2 3} { lappend sources [[driver [named_net "hold\[$lane\]"]] getInst] }
+  set target [gate_target {} $sources]
 
   # Pick the nearest free spare flop on a clk leaf
   set best {}
@@ -44,18 +76,38 @@ proc change_2 {} {
   lassign $best distance flop key
   dict set spare_free $key [lsearch -all -inline -not -exact [dict get $spare_free $key] $flop]
   set flag_n [pin_net $flop QN]
-  puts [format "pnc: change 2 flag is %s on %s, %.1f um from response_data\[4\]" [$flop getName] \
-    [[[$flop findITerm CLK] getNet] getName] $distance]
+  lassign [centre $flop] x y
+  lassign [centre $response] rx ry
+  set way [expr {(abs($x - $rx) + abs($y - $ry)) / double($::dbu)}]
+  puts [format "pnc: change 2 flag is %s on %s, %.1f um from the hold and clear drivers and %.1f um from response_data\[4\]" \
+    [$flop getName] [[[$flop findITerm CLK] getNet] getName] $distance $way]
 
   # Set by any lane's hold, cleared by a write of one, reset by core_reset
+  # The clear decode arrives last, so it passes one gate on its way to D:
+  # D = ~(set_n & (keep_n | clear)), where set_n = ~(any hold & ~core_reset) and
+  # keep_n = ~(flag & ~core_reset), built from the early nets.
   set near [list $flop]
-  set holds [lmap lane {0 1 2 3} { named_net "hold\[$lane\]" }]
+  set reset [nearest_copy [named_net core_reset] [centre $flop]]
+  puts "pnc: change 2 takes core_reset from [plain [$reset getName]]"
+  # The hold nets come from the four lanes' interpolators and have no load in the base, so one
+  # whose driver lies more than twice the spare reach from the flop gets a spare buffer beside
+  # its driver to drive the way.
+  set holds {}
+  foreach lane {0 1 2 3} {
+    set hold [named_net "hold\[$lane\]"]
+    set source [[driver $hold] getInst]
+    lassign [centre $source] x y
+    set way [expr {(abs($x - [lindex [centre $flop] 0]) + abs($y - [lindex [centre $flop] 1])) / double($::dbu)}]
+    if {$way > 2 * $::spare_reach} {
+      set hold [make_gate BUF [list $hold] eco2_hold_${lane}_buffer [list $source]]
+    }
+    lappend holds $hold
+  }
   set holds_01 [make_gate NOR2 [lrange $holds 0 1] eco2_hold_01_n $near]
   set holds_23 [make_gate NOR2 [lrange $holds 2 3] eco2_hold_23_n $near]
-  set any_hold [make_gate NAND2 [list $holds_01 $holds_23] eco2_any_hold $near]
-  set kept [make_gate NOR2 [list $flag_n $clear] eco2_flag_kept $near]
-  set next_n [make_gate NOR2 [list $kept $any_hold] eco2_flag_next_n $near]
-  set next [make_gate NOR2 [list $next_n [named_net core_reset]] eco2_late_phase_next $near]
+  set set_n [make_gate AO21 [list $holds_01 $holds_23 $reset] eco2_flag_set_n $near]
+  set keep_n [make_gate OR2 [list $flag_n $reset] eco2_flag_keep_n $near]
+  set next [make_gate AOI22 [list $set_n $keep_n $set_n $clear] eco2_late_phase_next $near]
   set d_pin [$flop findITerm D]
   set zero [$d_pin getNet]
   $zero setDoNotTouch 0
@@ -66,10 +118,17 @@ proc change_2 {} {
   # Read: a pending read of register 3 ORs the flag into bit 4
   # The decode follows the register read: pending = (request_toggle != response_toggle) & ~axi_reset,
   # then no write, address bits 9 to 2 low and bits 1 and 0 high.
+  # A long way to the read takes a buffer beside the flop
+  if {$way > 2 * $::spare_reach} {
+    set flag_n [make_gate BUF [list $flag_n] eco2_flag_n_buffer [list $flop]]
+  }
   set near [list $response]
-  set address [lmap bit {0 1 2 3 4 5 6 7 8 9} { named_net "request_address\[$bit\]" }]
-  set pending [make_gate XOR2 [list [named_net request_toggle] [named_net response_toggle]] eco2_read_toggle $near]
-  set read [make_gate NOR2 [list [named_net request_write] [named_net axi_reset]] eco2_read_plain $near]
+  # The request nets are tapped at their buffer leaves nearest the read, off the register read's paths
+  set point [centre $response]
+  set address [lmap bit {0 1 2 3 4 5 6 7 8 9} { nearest_copy [named_net "request_address\[$bit\]"] $point }]
+  set toggles [lmap name {request_toggle response_toggle} { nearest_copy [named_net $name] $point }]
+  set pending [make_gate XOR2 $toggles eco2_read_toggle $near]
+  set read [make_gate NOR2 [lmap name {request_write axi_reset} { nearest_copy [named_net $name] $point }] eco2_read_plain $near]
   set high_98 [make_gate NOR2 [lrange $address 8 9] eco2_read_a98 $near]
   set high_76 [make_gate NOR2 [lrange $address 6 7] eco2_read_a76 $near]
   set high_54 [make_gate NOR2 [lrange $address 4 5] eco2_read_a54 $near]
@@ -82,7 +141,9 @@ proc change_2 {} {
   set middle_n [make_gate NAND2 [list $high_54 $low_32] eco2_read_middle_n $near]
   set flag_read [make_gate NOR2 [list $middle_n $flag_read_n] eco2_read_flag $near]
   set d_pin [$response findITerm D]
-  set d_new [make_gate AO21 [list $request $flag_read [$d_pin getNet]] eco2_response_data_4_next $near]
+  # The register read's own bit 4 arrives last, so it passes a single OR2 on its way to D.
+  set flag_request [make_gate AND2 [list $request $flag_read] eco2_read_flag_request $near]
+  set d_new [make_gate OR2 [list [$d_pin getNet] $flag_request] eco2_response_data_4_next $near]
   move_loads [list $d_pin] $d_new
   puts "pnc: change 2 sets the flag from hold\[3:0\] and reads it as STATUS bit 4"
 }

@@ -1,6 +1,6 @@
 # pnc metal-only revisions on the base's final database
 
-.PHONY: eco1-rewire eco1-layout eco1-scan eco2-rewire eco2-layout eco2-scan
+.PHONY: eco1-rewire eco1-layout eco1-scan eco1-trial eco2-rewire eco2-layout eco2-scan eco2-trial
 REVISION_BASE := $(OUT)
 REVISION_CHAINS ?= $(REVISION_BASE)/5_scan_chains.txt
 ECO1_FLOW ?= $(BUILD)/pnc_eco1
@@ -9,6 +9,7 @@ REVISION_TCL := flow/eco1.tcl flow/eco_common.tcl $(CORNERS_TCL) $(COMMON)
 # Routing threads of a revision, pinned so that a run repeats exactly. The revisions route one after
 # the other, since a detailed route of the whole block takes about 14 GB.
 REVISION_THREADS := 8
+TRIAL_DB ?= $(REVISION_BASE)/6_groute.odb
 
 # Run a revision script for one step with its log and run time
 define run_revision
@@ -47,6 +48,12 @@ $(2)/6_final.gds: OUT := $(2)
 $(2)/6_final.gds: $(2)/6_final.odb
 	$$(call stream_gds,$(2))
 $(1)-layout: $(2)/6_final.gds
+
+# A trial of the mapping on a placed or routed database of the base (TRIAL_DB), with placement
+# parasitics, in a folder of its own; sign-off's equiv check can judge its database
+$(1)-trial:
+	$$(call run_revision,$(1),$(2)_trial,6_trial,PNC_ECO_STEP=trial PNC_TRIAL_DB=$$(TRIAL_DB))
+	@grep "^pnc: $(3) .*spare cells\|^pnc: $(3) slow setup\|^pnc: change" $(2)_trial/logs/6_trial.log
 
 $(1)-scan: $(2)/6_final.odb
 	tests/scan/scan_shift.sh $(2)/6_final.v $(REVISION_CHAINS)

@@ -6,8 +6,8 @@ REVISION_CHAINS ?= $(REVISION_BASE)/5_scan_chains.txt
 ECO1_FLOW ?= $(BUILD)/pnc_eco1
 ECO2_FLOW ?= $(BUILD)/pnc_eco2
 REVISION_TCL := flow/eco1.tcl flow/eco_common.tcl $(CORNERS_TCL) $(COMMON)
-# Routing threads of a revision, pinned so that a run repeats exactly. The revisions route one after
-# the other, since a detailed route of the whole block takes about 14 GB.
+# Routing threads of a revision, pinned so that a run repeats exactly. A detailed route of the whole
+# block takes about 15 GB, so no more than two revisions route at once (make signoff runs both).
 REVISION_THREADS := 8
 TRIAL_DB ?= $(REVISION_BASE)/6_groute.odb
 

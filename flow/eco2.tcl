@@ -20,9 +20,12 @@ proc on_clk_leaf {inst} {
 }
 
 # The copy of a net through its buffer tree whose driver lies nearest a point, so that a new load
-# taps a leaf nearby instead of loading the root
-proc nearest_copy {net point} {
-  set best [list 1e30 $net]
+# taps a leaf nearby instead of loading the root; with by_slack set, of the copies whose drivers
+# lie within twice the spare reach, the one with the most setup slack, so that the new load stays
+# off the tree's critical paths
+proc nearest_copy {net point {by_slack 0}} {
+  set nearest [list 1e30 $net]
+  set best [list -1e30 ""]
   set nets [list $net]
   set seen [dict create]
   while {[llength $nets]} {
@@ -33,8 +36,13 @@ proc nearest_copy {net point} {
     set source [driver $net]
     if {$source ne ""} {
       lassign [centre [$source getInst]] x y
-      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-      if {$distance < [lindex $best 0]} { set best [list $distance $net] }
+      set distance [expr {(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / double($::dbu)}]
+      if {$distance < [lindex $nearest 0]} { set nearest [list $distance $net] }
+      set pin [get_pins -quiet "[[$source getInst] getName]/[[$source getMTerm] getName]"]
+      if {$by_slack && $pin ne "" && $distance <= 2 * $::spare_reach} {
+        set slack [get_property $pin slack_max]
+        if {$slack > [lindex $best 0]} { set best [list $slack $net] }
+      }
     }
     foreach load [loads $net] {
       set inst [$load getInst]
@@ -43,7 +51,8 @@ proc nearest_copy {net point} {
       }
     }
   }
-  return [lindex $best 1]
+  if {[lindex $best 1] ne ""} { return [lindex $best 1] }
+  return [lindex $nearest 1]
 }
 
 # Change 2, late-phase flag in STATUS bit 4
@@ -123,12 +132,12 @@ proc change_2 {} {
     set flag_n [make_gate BUF [list $flag_n] eco2_flag_n_buffer [list $flop]]
   }
   set near [list $response]
-  # The request nets are tapped at their buffer leaves nearest the read, off the register read's paths
+  # The request nets are tapped at the copies nearby in their buffer trees with the most slack
   set point [centre $response]
-  set address [lmap bit {0 1 2 3 4 5 6 7 8 9} { nearest_copy [named_net "request_address\[$bit\]"] $point }]
-  set toggles [lmap name {request_toggle response_toggle} { nearest_copy [named_net $name] $point }]
+  set address [lmap bit {0 1 2 3 4 5 6 7 8 9} { nearest_copy [named_net "request_address\[$bit\]"] $point 1 }]
+  set toggles [lmap name {request_toggle response_toggle} { nearest_copy [named_net $name] $point 1 }]
   set pending [make_gate XOR2 $toggles eco2_read_toggle $near]
-  set read [make_gate NOR2 [lmap name {request_write axi_reset} { nearest_copy [named_net $name] $point }] eco2_read_plain $near]
+  set read [make_gate NOR2 [lmap name {request_write axi_reset} { nearest_copy [named_net $name] $point 1 }] eco2_read_plain $near]
   set high_98 [make_gate NOR2 [lrange $address 8 9] eco2_read_a98 $near]
   set high_76 [make_gate NOR2 [lrange $address 6 7] eco2_read_a76 $near]
   set high_54 [make_gate NOR2 [lrange $address 4 5] eco2_read_a54 $near]

@@ -280,7 +280,7 @@ check-final: $(OUT)/6_final.odb
 # figures. Each sign-off run records its figures in runs/signoff.csv.
 .PHONY: signoff
 signoff: $(OUT)/6_final.gds views
-	MAKE="$(MAKE)" BUILD=$(BUILD) OUT=$(OUT) flow/signoff.sh
+	MAKE="$(MAKE)" BUILD=$(BUILD) OUT=$(OUT) RELEASE=$(RELEASE) flow/signoff.sh
 
 # Routed layout picture from the GDS, M2 to M7
 picture-gds: $(OUT)/6_final.gds

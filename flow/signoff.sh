@@ -5,16 +5,19 @@
 # Then come the revisions' patched synthesis and design files, their views, the own checks of
 # every level, the base-layer XOR of each revision, and the sign-off of both revisions side by side.
 # Every step runs even when an earlier one fails, and the script fails if any did.
-# Environment: MAKE, BUILD (build folder), OUT (the base's flow folder).
+# Environment: MAKE, BUILD (build folder), OUT (the base's flow folder), and RELEASE=1 for runs
+# with sign-off's release bars (--release), which run every check and allow nothing open.
 set -u
 make_quiet() { "$MAKE" --no-print-directory "$@"; }
 logs=$OUT/logs
 mkdir -p "$logs" "$BUILD/signoff"
 failed=""
+flags=(--record)
+if [ "${RELEASE:-0}" = 1 ]; then flags+=(--release); fi
 
 # Cores: the base's sign-off takes 6, and the revisions' routes, side by side, 8 each (pinned in
 # flow/revisions.mk, so that each repeats exactly); a revision's route takes about 15 GB
-signoff run signoff/pnc.toml -j 6 --record --out "$BUILD/signoff/pnc" > "$BUILD/signoff/pnc.log" 2>&1 &
+signoff run signoff/pnc.toml -j 6 "${flags[@]}" --out "$BUILD/signoff/pnc" > "$BUILD/signoff/pnc.log" 2>&1 &
 base_signoff=$!
 
 # The revisions' layouts on the base's final database
@@ -55,10 +58,10 @@ make_quiet xor-bad > "$logs/own_xor_bad.log" 2>&1 || failed="$failed xor-bad"
 grep -h "^pnc:" "$logs/own_xor_bad.log" | tail -2
 
 # Sign-off of the revisions side by side, then the base's result
-signoff run signoff/pnc_eco1.toml -j 4 --record --out "$BUILD/signoff/pnc_eco1" > "$BUILD/signoff/pnc_eco1.log" 2>&1 &
+signoff run signoff/pnc_eco1.toml -j 4 "${flags[@]}" --out "$BUILD/signoff/pnc_eco1" > "$BUILD/signoff/pnc_eco1.log" 2>&1 &
 eco1_signoff=$!
 sleep 60
-signoff run signoff/pnc_eco2.toml -j 4 --record --out "$BUILD/signoff/pnc_eco2" > "$BUILD/signoff/pnc_eco2.log" 2>&1 &
+signoff run signoff/pnc_eco2.toml -j 4 "${flags[@]}" --out "$BUILD/signoff/pnc_eco2" > "$BUILD/signoff/pnc_eco2.log" 2>&1 &
 eco2_signoff=$!
 status=0
 for level in pnc:$base_signoff pnc_eco1:$eco1_signoff pnc_eco2:$eco2_signoff; do

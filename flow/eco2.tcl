@@ -55,6 +55,22 @@ proc nearest_copy {net point {by_slack 0}} {
   return [lindex $nearest 1]
 }
 
+# The free spare cell of a master nearest a point, which a gate is then placed on
+set repeat_step 80.0
+proc spare_near {point master} {
+  set best {}
+  dict for {key cells} $::spare_free {
+    if {![string match */${master}_ASAP7_75t_L $key]} continue
+    foreach inst $cells {
+      lassign [centre $inst] x y
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+    }
+  }
+  if {$best eq {}} { utl::error FLW 81 "no free spare $master left" }
+  return [lindex $best 1]
+}
+
 # Change 2, late-phase flag in STATUS bit 4
 # The flag is a free spare flop on a clk leaf, already in its scan chain, so only its D and its
 # output are wired: late_phase <= ~core_reset & (late_phase & ~clear | hold != 0), and the read of
@@ -105,9 +121,9 @@ proc change_2 {} {
   foreach lane {0 1 2 3} {
     set hold [named_net "hold\[$lane\]"]
     set source [[driver $hold] getInst]
-    lassign [centre $source] x y
-    set way [expr {(abs($x - [lindex [centre $flop] 0]) + abs($y - [lindex [centre $flop] 1])) / double($::dbu)}]
-    if {$way > 2 * $::spare_reach} {
+    lassign [centre $source] hold_x hold_y
+    set hold_way [expr {(abs($hold_x - $x) + abs($hold_y - $y)) / double($::dbu)}]
+    if {$hold_way > 2 * $::spare_reach} {
       set hold [make_gate BUF [list $hold] eco2_hold_${lane}_buffer [list $source]]
     }
     lappend holds $hold
@@ -127,9 +143,16 @@ proc change_2 {} {
   # Read: a pending read of register 3 ORs the flag into bit 4
   # The decode follows the register read: pending = (request_toggle != response_toggle) & ~axi_reset,
   # then no write, address bits 9 to 2 low and bits 1 and 0 high.
-  # A long way to the read takes a buffer beside the flop
+  # A long way to the read takes a buffer beside the flop and repeaters along the way, one each
+  # repeat_step, so that the slew stays within its limit
   if {$way > 2 * $::spare_reach} {
     set flag_n [make_gate BUF [list $flag_n] eco2_flag_n_buffer [list $flop]]
+    set stages [expr {int(ceil($way / $::repeat_step)) - 1}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set share [expr {$stage / double($stages + 1)}]
+      set point [list [expr {$x + ($rx - $x) * $share}] [expr {$y + ($ry - $y) * $share}]]
+      set flag_n [make_gate BUF [list $flag_n] eco2_flag_n_repeater_$stage [list [spare_near $point BUFx2]]]
+    }
   }
   set near [list $response]
   # The request nets are tapped at the copies nearby in their buffer trees with the most slack

@@ -14,3 +14,18 @@ pnc,setup_slack_ns,0.010806
 pnc,synth_cells,50065
 pnc,timed_endpoints,35097
 pnc,wire_length_um,367775
+pnc_eco1,bench_latency_extra_cycles,12
+pnc_eco1,bench_samples_per_kcycle,925.22
+pnc_eco1,cell_area_um2,8065.61
+pnc_eco1,core_area_um2,56771
+pnc_eco1,die_area_um2,58236
+pnc_eco1,excepted_endpoints,3620
+pnc_eco1,exceptions,16
+pnc_eco1,hold_slack_ns,0.00398
+pnc_eco1,max_delays_ns,4.47
+pnc_eco1,period_ns,0.94118
+pnc_eco1,power_mw,85.8413
+pnc_eco1,setup_slack_ns,0.010679
+pnc_eco1,synth_cells,50283
+pnc_eco1,timed_endpoints,35097
+pnc_eco1,wire_length_um,368704

@@ -7,7 +7,8 @@ ECO1_FLOW ?= $(BUILD)/pnc_eco1
 ECO2_FLOW ?= $(BUILD)/pnc_eco2
 REVISION_TCL := flow/eco1.tcl flow/eco_common.tcl $(CORNERS_TCL) $(COMMON)
 # Routing threads of a revision, pinned so that a run repeats exactly. A detailed route of the whole
-# block takes about 15 GB, so no more than two revisions route at once (make signoff runs both).
+# block takes about 15 GB, so make signoff routes the revisions one after the other beside the
+# base's sign-off.
 REVISION_THREADS := 8
 TRIAL_DB ?= $(REVISION_BASE)/6_groute.odb
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # pnc sign-off of the base and both metal-only revisions, called by `make signoff` once the base's
 # final database, GDS and views are built.
-# The base's sign-off runs while the revisions are routed, side by side, on its final database.
+# The base's sign-off runs while the revisions are routed, one after the other, on its final database.
 # Then come the revisions' patched synthesis and design files, their views, the own checks of
 # every level, the base-layer XOR of each revision, and the sign-off of both revisions side by side.
 # Every step runs even when an earlier one fails, and the script fails if any did.
@@ -15,13 +15,14 @@ failed=""
 flags=(--record)
 if [ "${RELEASE:-0}" = 1 ]; then flags+=(--release); fi
 
-# Cores: the base's sign-off takes 6, and the revisions' routes, side by side, 8 each (pinned in
-# flow/revisions.mk, so that each repeats exactly); a revision's route takes about 15 GB
+# Cores: the base's sign-off takes 6, and the revisions' routes, one after the other, 8 (pinned in
+# flow/revisions.mk, so that each repeats exactly). A revision's route takes about 15 GB and a
+# sign-off run about 10 GB, so two routes beside a sign-off would not fit in 47 GB.
 signoff run signoff/pnc.toml -j 6 "${flags[@]}" --out "$BUILD/signoff/pnc" > "$BUILD/signoff/pnc.log" 2>&1 &
 base_signoff=$!
 
 # The revisions' layouts on the base's final database
-if ! make_quiet -j 2 --output-sync=target eco1-layout eco2-layout > "$logs/revisions.log" 2>&1; then
+if ! make_quiet eco1-layout eco2-layout > "$logs/revisions.log" 2>&1; then
   failed="$failed revisions"
 fi
 grep -h "^pnc: pnc_eco[12] \(.* spare cells,\|uses\)" "$logs/revisions.log" | grep -v " as " | tail -4

@@ -3,7 +3,8 @@ Metal-only revisions on the rebuilt base
 
 Run ``revisions_first`` rebuilt ``pnc`` from an empty build folder (a new machine, build/ a link to
 an empty folder) and routed both metal-only revisions on its final database with the mappings of
-commits 4d97f3f to ec616f6. Sign-off: **SIGNOFF PASS pnc_eco1**; ``pnc_eco2`` see below.
+commits 4d97f3f to ec616f6. Sign-off: **SIGNOFF PASS pnc_eco1** and **SIGNOFF PASS pnc_eco2**.
+The base's own sign-off ran in the release run (runs/release_first.rst).
 
 How it ran
 ----------
@@ -44,7 +45,9 @@ the flag every 80 um on spare buffers.
 Second layout (commit ec616f6): 58 spare cells in 13 groups, 136 nets rerouted, 0 router
 violations, 14 minutes; flow setup +5.4 ps. ``make eco2-scan``: 8 of 8 chains shift.
 ``make xor REVISION=pnc_eco2``: 0 differences on each of 33 layers (runs/pnc_eco2_xor.txt).
-Its sign-off result is in the release run's record (runs/release_first.rst).
+``signoff run signoff/pnc_eco2.toml --record``: **SIGNOFF PASS pnc_eco2**, 29 passed; antenna,
+rebuilt, levels, faults and record not applicable. Setup +5.4 ps at SS (change 2's register read),
+hold +4.0 ps; ``electrical`` 13 of 13; ``equiv`` 6 of 6; ``frozen`` 11 of 11; DRC and LVS pass.
 
 Weakness found
 --------------

@@ -29,3 +29,18 @@ pnc_eco1,setup_slack_ns,0.010679
 pnc_eco1,synth_cells,50283
 pnc_eco1,timed_endpoints,35097
 pnc_eco1,wire_length_um,368704
+pnc_eco2,bench_latency_extra_cycles,12
+pnc_eco2,bench_samples_per_kcycle,925.22
+pnc_eco2,cell_area_um2,8065.61
+pnc_eco2,core_area_um2,56771
+pnc_eco2,die_area_um2,58236
+pnc_eco2,excepted_endpoints,3622
+pnc_eco2,exceptions,16
+pnc_eco2,hold_slack_ns,0.003998
+pnc_eco2,max_delays_ns,4.47
+pnc_eco2,period_ns,0.94118
+pnc_eco2,power_mw,85.8415
+pnc_eco2,setup_slack_ns,0.005371
+pnc_eco2,synth_cells,50188
+pnc_eco2,timed_endpoints,35098
+pnc_eco2,wire_length_um,369422

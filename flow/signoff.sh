@@ -6,14 +6,17 @@
 # every level, the base-layer XOR of each revision, and the sign-off of both revisions side by side.
 # Every step runs even when an earlier one fails, and the script fails if any did.
 # Environment: MAKE, BUILD (build folder), OUT (the base's flow folder), and RELEASE=1 for runs
-# with sign-off's release bars (--release), which run every check and allow nothing open.
+# with sign-off's release bars (--release), which run every check, allow nothing open and compare
+# the figures with the committed record.
 set -u
 make_quiet() { "$MAKE" --no-print-directory "$@"; }
 logs=$OUT/logs
 mkdir -p "$logs" "$BUILD/signoff"
 failed=""
+# A release run compares its figures with the committed record (runs/signoff.csv), which a plain
+# run writes; sign-off takes --record and --release only apart.
 flags=(--record)
-if [ "${RELEASE:-0}" = 1 ]; then flags+=(--release); fi
+if [ "${RELEASE:-0}" = 1 ]; then flags=(--release); fi
 
 # Cores: the base's sign-off takes 6, and the revisions' routes, one after the other, 8 (pinned in
 # flow/revisions.mk, so that each repeats exactly). A revision's route takes about 15 GB and a

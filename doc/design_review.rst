@@ -30,11 +30,11 @@ bench run or flow run that covers it. Bench runs are the ``+test=`` runs of ``tb
      - each forward-state word stores its measurement's quality bit, and each lane registers the two
        bits beside its slope load (``SLOPE_QUALITY``)
      - bench runs ``measurements`` and ``history`` (stored bits and ``SLOPE_QUALITY``), and the
-       ``quality`` run on the patched RTL of ``pnc_eco1`` (``make eco1-bench``, in CI); sign-off's
-       ``equiv`` proved the rewired netlist of ``pnc_eco2`` (changes 1 and 2, flow/eco2.tcl on the
-       final layout of ``close_first``, before routing) equal to its patched RTL, 6 of 6 items, and
-       again the routed ``pnc_eco2`` on the signed-off base of run ``clean_first``. Not run yet: the
-       proof of ``pnc_eco1`` alone; both revisions miss setup (signoff/pending)
+       ``quality`` run on the patched RTL of ``pnc_eco1`` (``make eco1-bench``, in CI); on the routed
+       revisions of run ``revisions_first`` (flow/eco1.tcl and flow/eco2.tcl on the rebuilt base),
+       sign-off's ``equiv`` proved ``pnc_eco1`` (change 1 alone, 32 spare cells) and ``pnc_eco2``
+       (changes 1 and 2) equal to their patched RTL, 6 of 6 items each, and the whole sign-off of
+       each passed (SIGNOFF PASS); the release run repeats both (runs/release_first.rst)
    * - R3
      - A status bit set on "next phase not ready" fires in normal operation whenever a measurement
        is still on its way
@@ -43,8 +43,8 @@ bench run or flow run that covers it. Bench runs are the ``+test=`` runs of ``tb
        of its own in the base
      - base: the hold net is kept in synthesis; the ``late_phase`` run on the patched RTL of
        ``pnc_eco2`` (``make eco2-bench``, in CI), with a late measurement that sets the bit and an
-       on-time one at the latest legal time that leaves it clear; the rewired netlist of
-       ``pnc_eco2``, which sets the flag from ``hold[3:0]``, is proven equal to that RTL (see R2)
+       on-time one at the latest legal time that leaves it clear; the routed ``pnc_eco2``, which
+       sets the flag from ``hold[3:0]``, is proven equal to that RTL and signed off (see R2)
    * - R4
      - A synchronous reset gave no clock edge to registers behind a closed clock gate
      - serious
@@ -98,11 +98,11 @@ bench run or flow run that covers it. Bench runs are the ``+test=`` runs of ``tb
      - each spare group's flop sits on a ``clk`` leaf in a ``clk`` chain, and a set wins over a clear
      - the floorplan check script (spare flop clocks) and the ``late_phase`` run of ``pnc_eco2``, whose
        set and clear in one cycle leave the bit set; on the respin, flow/eco2.tcl takes only a
-       spare flop whose clock comes from the ``clk`` port through buffers alone, and chose
-       ``spare_64_17`` on the leaf ``clknet_leaf_387_clk_trunk7466_regs``, 9.4 um from
-       ``response_data[4]``, on the final layouts of ``close_first`` and ``clean_first``, and sign-off's
-       ``frozen`` check of the routed ``pnc_eco2`` of run ``clean_first`` holds the clock tree to
-       the base's (11 of 11 items); ``make eco2-scan`` shifts through all 8 chains of that revision
+       spare flop whose clock comes from the ``clk`` port through buffers alone, nearest the hold
+       and clear drivers, and chose ``spare_80_17`` on the leaf ``clknet_leaf_99_clk_trunk7466_regs``
+       in run ``revisions_first``; sign-off's ``frozen`` check of that routed ``pnc_eco2`` holds the
+       clock tree to the base's (11 of 11 items), its ``clocks`` check passes (16 of 16), and
+       ``make eco2-scan`` shifts through all 8 chains of that revision
    * - R13
      - The core centre, planned as the clock root, lies inside a buffer macro
      - minor

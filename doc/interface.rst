@@ -286,7 +286,8 @@ Registers
      - sticky flags, each cleared by writing 1: [0] late measurement, [1] duplicate measurement,
        [2] missing measurement, [3] low-quality measurement, [4] late phase, set when a lane
        reaches a centre with its entry missing (revision ``pnc_eco2``, reserved and read as 0 in
-       ``pnc`` and ``pnc_eco1``)
+       ``pnc`` and ``pnc_eco1``); where a set and a write that clears a flag meet in one cycle, the
+       set wins and the flag stays set
    * - 0x010
      - ``LATE_COUNT``
      - RO

@@ -603,7 +603,9 @@ old entry's bits are 1. ``SLOPE_QUALITY`` reports the bits that make this choice
 bits are 0, and the accumulator stays at zero until the first load as in the base.
 
 The change gates the update enable with the registered quality bit and each lane's advance enable
-with its two slope bits, which is about 10 gates.
+with its two slope bits. Mapped onto the spare cells of the layout, where each lane's phase logic
+takes the hold term on every net that carries ``rd_valid`` into it, it takes 32 spare cells (run
+``revisions_first``).
 
 Late-phase flag (change 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -617,7 +619,8 @@ so close together that a newer entry replaces the one of a centre before the cen
 The flag is sticky. A write with bit 4 set clears it, and a core reset clears it. When a hold and a
 write that clears the flag fall in the same ``clk`` cycle, the set wins and the flag stays set. The
 flag has no counter. It is a spare flop on a ``clk`` leaf, outside the clock gate of the other status
-flags, with about 8 gates for the OR of the four hold nets, the clear and the read.
+flags, with gates for the OR of the four hold nets, the clear and the read: 26 spare cells in the
+layout, the buffers on the flag's way to the register read included (run ``revisions_first``).
 
 The testbench of each revision runs the base runs with vectors from the revision's model, and adds
 the run ``quality`` (both revisions) and the run ``late_phase`` (``pnc_eco2``). The run

@@ -127,6 +127,24 @@ uncertainty. A dash means the stage was not reached.
      - 0
      - none (258 rules)
      - 8,065.6 um2 (sign-off), 60,001 cells
+   * - revisions_first
+     - 4d97f3f to d4015b1
+     - both revisions routed and signed off on the rebuilt base (SIGNOFF PASS each)
+     - +10.7 ps (``pnc_eco1``), +5.4 ps (``pnc_eco2``)
+     - 0
+     - +4.0 ps (FF) each
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 32 and 58 spare cells, 79 and 136 nets rerouted
+   * - release_first
+     - 0da0cbb
+     - release 1.0: ``make signoff RELEASE=1`` from a clean checkout, SIGNOFF PASS at all three levels
+     - +10.8, +10.7 and +5.4 ps (``pnc``, ``pnc_eco1``, ``pnc_eco2``)
+     - 0
+     - +4.0 ps (FF) at each level
+     - 0
+     - none (258 rules) at each level; XOR 0 of 33 layers per revision
+     - 8,065.6 um2 (sign-off), 60,001 cells
 
 Records: ``synth_first.rst``, ``place_first.rst``, ``groute_first.rst``, ``route_first.rst``,
-``close_first.rst``, ``clean_first.rst``.
+``close_first.rst``, ``clean_first.rst``, ``revisions_first.rst``, ``release_first.rst``.

@@ -7,55 +7,56 @@ a phase for every sample and derotates it with one complex multiply per lane. Tw
 carry the transmit precoder's 384-bit bus across the block. The design is about 50,000 cells and
 nine SRAMs.
 
-![Routed pnc, M2 to M7 of the final GDS of run clean_first](runs/clean_first.png)
+![Routed pnc, M2 to M7 of the final GDS of the release run release_first](runs/release_first.png)
 
-**`pnc` is signed off; release 1.0 is not made.** `make signoff` from a clean checkout (run
-`clean_first`, runs/clean_first.rst, flow of commit 268ef2f) built the block from an empty build
-folder, and `signoff run signoff/pnc.toml` on its final layout answered **SIGNOFF PASS pnc**: 27
-checks passed, among them slack in every mode and corner, clocks, electrical, DRC, LVS, routing, IR
-drop, equivalence and gate-level simulation. The clone had no locked limits beside it, so its lock
-check was not applicable there; the lock check in the working copy passes. The metal-only revisions
-`pnc_eco1` and `pnc_eco2` are not signed off. `pnc_eco2` (changes 1 and 2) was built on the
-signed-off base by its script: 94 spare cells rewired, no cell added or moved, 209 nets rerouted;
-sign-off's `frozen` and `equiv` checks pass on it, its base-layer XOR shows 0 differences on all 33
-layers below M1, and its scan chains shift; but it misses setup by 61.8 ps at SS on 17 endpoints
-(change 2's flag behind the write decode, and change 1's phase paths) and its router left 8
-violations, which sign-off's routing check passes but the DRC deck has not judged (signoff/pending). `pnc_eco1` was built only on the earlier `close_first` base (setup
--63.8 ps). Release 1.0, which needs all three levels, is not made.
+**Release 1.0 is commit 0da0cbb: `pnc`, `pnc_eco1` and `pnc_eco2` are signed off.** `make signoff
+RELEASE=1` in a fresh clone with an empty build folder (run `release_first`, runs/release_first.rst)
+built the base to GDS and both metal-only revisions on its final database, and `signoff run
+--release` answered **SIGNOFF PASS** at each level: `pnc` 29 checks passed, `pnc_eco1` 30 and
+`pnc_eco2` 30, every own check passed, and each revision's base-layer XOR shows no
+difference on any of the 33 layers below M1. `pnc_eco1` carries change 1 (a low-quality measurement
+is skipped and the slope across it held at zero) on 32 spare cells; `pnc_eco2` carries changes 1 and
+2 (the sticky late-phase bit, `STATUS` bit 4) on 58 spare cells. Both are metal-only: no cell is
+added, removed, resized or moved, and sign-off's `frozen` check holds the base layers, placement,
+clock tree, pins and outline to the base's final database.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off verdict, `pnc` | SIGNOFF PASS | SIGNOFF PASS (27 passed) | 268ef2f, `clean_first` |
-| Bench: every run on the RTL | pass | 14 of 14 items | 268ef2f, `clean_first` sign-off |
-| Bench on the synthesized and final netlists | pass | 20 of 20 items | 268ef2f, `clean_first` sign-off (`gatesim`) |
-| Throughput, output samples per 1,000 cycles | at least 925.0 | 925.22 | 268ef2f, `clean_first` sign-off |
-| Latency beyond five symbols | at most 24 cycles | 12 cycles | 268ef2f, `clean_first` sign-off |
-| Coverage and mutants | the limits of signoff/pnc.limits.toml | pass | 268ef2f, `clean_first` sign-off |
-| Setup, every mode, SS with OCV, extracted | no negative slack | +10.8 ps | 268ef2f, `clean_first` sign-off |
-| Hold, every mode, SS, TT and FF, extracted | no negative slack | +13.8, +16.5 and +4.0 ps | 268ef2f, `clean_first` sign-off |
-| Port registers from their mean clock arrival | within 5% of the period (47.1 ps) | 42.5 ps at SS, 0 of 981 over | 268ef2f, `clean_first` sign-off (`clocks`) |
-| Clock pin slew at TT | at most 60 ps | 31.1 ps, 0 of 7,451 pins over | 268ef2f, `clean_first` sign-off (`clocks`) |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass; worst slew 315.9 ps of 320 | 268ef2f, `clean_first` sign-off (`electrical`) |
-| Register tree, SS extracted | skew about 40 ps aimed at | skew 114.1 ps, mean `clk` 343.9 ps, mean `aclk` 333.4 ps | 268ef2f, `clean_first`, second ECO round report |
-| Hold buffers | under 5% of cells aimed at | 5,222 (8.7% of 60,001): 497 scan input, 1,479 function data, 1,050 port, 2,196 macro input | 268ef2f, `clean_first`, `make hold-report` |
-| Global route overflow | none | 0 on every layer | 268ef2f, `clean_first` |
-| Router violations | none | 0 after the clean-up stage (8 after the second ECO round) | 268ef2f, `clean_first` |
-| DRC of the final layout | the kit's deck | 258 rules, no marker | 268ef2f, `clean_first` sign-off (`drc`) |
-| LVS of the final layout | clean | clean | 268ef2f, `clean_first` sign-off |
-| Static IR drop per rail | at most 3% | VDD 1.59%, VSS 1.46% | 268ef2f, `clean_first` sign-off (`ir`) |
-| Power, TT, workload | recorded | 85.85 mW | 268ef2f, `clean_first` sign-off |
-| Outline | die 58,230 to 58,240 um2 | 341.28 x 170.64 um (58,236 um2) | 268ef2f, `clean_first`, `make check-final` |
-| Utilization at floorplan, and final | 52% at floorplan | 52.1%, and 54.6% routed | 268ef2f, `clean_first`, `make check-final` |
-| SLVT share | at most 35% of cells | 0.9% (530 of 60,001) | 268ef2f, `clean_first`, `make slvt-final` |
-| Spare cells | at least 2% of cell area, every point within 20 um | 2.61% (106 groups, 211.7 um2), farthest point 19.9 um | 268ef2f, `clean_first`, `make check-final` |
-| Scan shift through every chain | all 8 chains | 8 of 8 on the final netlist | 268ef2f, `clean_first`, `make scan-sim-final` |
-| No control output unknown after reset (Icarus) | none | none | 268ef2f, `clean_first`, `make xcheck` |
-| `pnc_eco2`: setup at SS | no negative slack | **-61.8 ps**, 17 endpoints | 268ef2f, `clean_first`, `signoff --only frozen,equiv,slack,routing` |
-| `pnc_eco2`: frozen base layers, placement, clock tree, pins, outline | unchanged | 11 of 11 items pass | 268ef2f, `clean_first`, same run |
-| `pnc_eco2`: routed netlist against the patched RTL | equivalent | equivalent, 6 of 6 items | 268ef2f, `clean_first`, same run |
-| `pnc_eco2`: base-layer XOR against the base | no difference | 0 on each of 33 layers | 268ef2f, `clean_first`, `make xor` (runs/pnc_eco2_xor.txt) |
-| `pnc_eco2`: spare cells used, nets rerouted, router violations | none left | 94, 209, **8** (sign-off `routing` passes, 5 of 5; DRC not run) | 268ef2f, `clean_first`, `make eco2-layout` |
-| `pnc_eco1`: setup at SS | no negative slack | **-63.8 ps** (flow extraction) | 25326a3, revision script run on `close_first` |
+| Sign-off verdict, `pnc` | SIGNOFF PASS | SIGNOFF PASS (29 passed) | 0da0cbb, `release_first` |
+| Bench: every run on the RTL | pass | 14 of 14 items | 0da0cbb, `release_first` sign-off |
+| Bench on the synthesized and final netlists | pass | 20 of 20 items | 0da0cbb, `release_first` sign-off (`gatesim`) |
+| Throughput, output samples per 1,000 cycles | at least 925.0 | 925.22 | 0da0cbb, `release_first` sign-off |
+| Latency beyond five symbols | at most 24 cycles | 12 cycles | 0da0cbb, `release_first` sign-off |
+| Coverage and mutants | the limits of signoff/pnc.limits.toml | pass | 0da0cbb, `release_first` sign-off |
+| Setup, every mode, SS with OCV, extracted | no negative slack | +10.8 ps | 0da0cbb, `release_first` sign-off |
+| Hold, every mode, SS, TT and FF, extracted | no negative slack | +13.8, +16.5 and +4.0 ps | 0da0cbb, `release_first` sign-off |
+| Port registers from their mean clock arrival | within 5% of the period (47.1 ps) | 42.5 ps at SS, 0 of 981 over | 0da0cbb, `release_first` sign-off (`clocks`) |
+| Clock pin slew at TT | at most 60 ps | 31.1 ps, 0 of 7,451 pins over | 0da0cbb, `release_first` sign-off (`clocks`) |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass; worst slew 315.9 ps of 320 | 0da0cbb, `release_first` sign-off (`electrical`) |
+| Register tree, SS extracted | skew about 40 ps aimed at | skew 114.1 ps, mean `clk` 343.9 ps, mean `aclk` 333.4 ps | 0da0cbb, `release_first`, second ECO round report |
+| Hold buffers | under 5% of cells aimed at | 5,222 (8.7% of 60,001): 497 scan input, 1,479 function data, 1,050 port, 2,196 macro input | 0da0cbb, `release_first`, `make hold-report` |
+| Global route overflow | none | 0 on every layer | 0da0cbb, `release_first` |
+| Router violations | none | 0 after the clean-up stage (8 after the second ECO round) | 0da0cbb, `release_first` |
+| DRC of the final layout | the kit's deck | 258 rules, no marker | 0da0cbb, `release_first` sign-off (`drc`) |
+| LVS of the final layout | clean | clean | 0da0cbb, `release_first` sign-off |
+| Static IR drop per rail | at most 3% | VDD 1.59%, VSS 1.46% | 0da0cbb, `release_first` sign-off (`ir`) |
+| Power, TT, workload | recorded | 85.85 mW | 0da0cbb, `release_first` sign-off |
+| Outline | die 58,230 to 58,240 um2 | 341.28 x 170.64 um (58,236 um2) | 0da0cbb, `release_first`, `make check-final` |
+| Utilization at floorplan, and final | 52% at floorplan | 52.1%, and 54.6% routed | 0da0cbb, `release_first`, `make check-final` |
+| SLVT share | at most 35% of cells | 0.9% (530 of 60,001) | 0da0cbb, `release_first`, `make slvt-final` |
+| Spare cells | at least 2% of cell area, every point within 20 um | 2.61% (106 groups, 211.7 um2), farthest point 19.9 um | 0da0cbb, `release_first`, `make check-final` |
+| Scan shift through every chain | all 8 chains | 8 of 8 on the final netlist | 0da0cbb, `release_first`, `make scan-sim-final` |
+| No control output unknown after reset (Icarus) | none | none | 0da0cbb, `release_first`, `make xcheck` |
+| Sign-off verdict, `pnc_eco1` and `pnc_eco2` (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed each | 0da0cbb, `release_first` |
+| `pnc_eco1`: setup at SS, hold at SS, TT and FF | no negative slack | +10.7 ps; +13.8, +16.5 and +4.0 ps | 0da0cbb, `release_first` sign-off |
+| `pnc_eco2`: setup at SS, hold at SS, TT and FF | no negative slack | +5.4 ps; +13.7, +16.5 and +4.0 ps | 0da0cbb, `release_first` sign-off |
+| Revisions: routed netlist against the patched RTL | equivalent | 6 of 6 items each | 0da0cbb, `release_first` sign-off (`equiv`) |
+| Revisions: base layers, placement, clock tree, pins, outline | unchanged | 11 of 11 items each | 0da0cbb, `release_first` sign-off (`frozen`) |
+| Revisions: base-layer XOR against the base | no difference | 0 on each of 33 layers, each (runs/pnc_eco1_xor.txt, runs/pnc_eco2_xor.txt) | 0da0cbb, `release_first`, `make xor` |
+| `pnc_eco1`: spare cells, nets rerouted, router violations | none left | 32 in 6 groups, 79, 0 | 0da0cbb, `release_first`, `make eco1-layout` |
+| `pnc_eco2`: spare cells, nets rerouted, router violations | none left | 58 in 13 groups, 136, 0 | 0da0cbb, `release_first`, `make eco2-layout` |
+| Revisions: scan shift through every chain | all 8 chains | 8 of 8 each | 0da0cbb, `release_first`, `make eco1-scan`, `make eco2-scan` |
+| Revisions: DRC and LVS of the final layouts | clean | clean (258 rules, no marker; LVS ok) | 0da0cbb, `release_first` sign-off |
 | CI (`make ci` through `.ci/run`, empty HOME) | 20 minutes aimed at | passes in 28.4 min on a loaded machine | 9a0e26d |
 
 Two of the project's own checks stand in for targets that the sign-off command does not measure:
@@ -87,7 +88,7 @@ sign-off tool. Nothing else is fetched.
 | `make place` | synthesis and the own stages through detailed placement, into `build/pnc/` |
 | `make eco`, `make eco2`, `make route-clean` | the flow on to the clock trees, global and detailed routing, fill, the two timing ECO rounds on the routed database, and the rerouting of the nets that the last round's router report names |
 | `make final` | the final database, netlist and GDS from the routing clean-up |
-| `make signoff` | `make final` and the hand-off views, then flow/signoff.sh: the base's `signoff run` beside the metal-only revisions' layouts, their patched synthesis and views, the own checks of every level, the base-layer XOR and the revisions' `signoff run`; each run records its figures in runs/signoff.csv |
+| `make signoff` | `make final` and the hand-off views, then flow/signoff.sh: the base's `signoff run` beside the metal-only revisions' layouts (one after the other), their patched synthesis and views, the own checks of every level, the base-layer XOR and the revisions' `signoff run`; each run records its figures in runs/signoff.csv. `make signoff RELEASE=1` runs sign-off with `--release` at every level instead, which compares the figures with the committed record |
 | `make views` | the hand-off views in `build/pnc/views/`: LEF, Liberty at SS and FF, SPEF, SDC of both modes, netlist |
 | `make grid-check` | the power grid alone, filled and streamed, through the kit's DRC deck |
 | `make calibrate-rc` | fits the placement wire model to a routed run's SPEF and compares the two |
@@ -95,6 +96,7 @@ sign-off tool. Nothing else is fetched.
 | `make xor`, `make spare-map`, `make handoff` | the base-layer XOR of a revision against the base, the spare-cell map (doc/spare_map.rst), and the hand-off package; each has a `-bad` target that must fail |
 | `make eco1-bench`, `make eco2-bench` | the patched benches of the metal-only revisions |
 | `make eco1-layout`, `make eco2-layout`, `make eco1-scan`, `make eco2-scan` | a revision's layout on the base's final database (flow/eco1.tcl, flow/eco2.tcl), and the scan shift through its chains |
+| `make eco1-trial`, `make eco2-trial` | a revision's mapping on the base's global route (`TRIAL_DB`) with placement parasitics and its timing report, in a folder of its own, to judge a mapping before routing |
 | `make bench` | the testbench's runs on the RTL under `signoff` |
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make check-layout` | holds a placed database to the floorplan and scan targets |
@@ -120,12 +122,12 @@ sign-off tool. Nothing else is fetched.
 
 ## Open items
 
-The open items of the sign-off stand in signoff/pending with their figures and causes: the setup
-misses of both revisions (the change-1 mapping gates the phase logic behind the late advance net;
-change 2's flag sits behind the AXI write decode). The revisions are not signed off, `pnc_eco2`'s
-router left 8 violations, `make handoff` has not run, and release 1.0 is not made. Also open, and not sign-off misses: the register tree's skew (114.1 ps) and the hold
-buffer share miss the figures aimed at; the input ports' hold at FF depends on which register the
-constraints take as the mean arrival, which the flow's report and sign-off chose differently after
-the routing clean-up (-8.3 ps against +4.0 ps, runs/clean_first.rst); the worst data slew is 4 ps
-inside its limit; and CI takes longer than the 20 minutes aimed at. `runs/runs.rst` lists what
-has run.
+Nothing stands in signoff/pending: release 1.0 passed sign-off at all three levels. Open, and not
+sign-off misses: the register tree's skew (114.1 ps) and the hold-buffer share (8.7%) miss the
+figures aimed at; the input ports' hold at FF depends on which register the constraints take as
+the mean arrival, which the flow's report and sign-off choose differently (-8.3 ps against +4.0 ps,
+runs/release_first.rst); the worst data slew is 4 ps inside its limit; `pnc_eco2` keeps 5.4 ps of
+setup on the base's register read, whose request nets its read decode loads; CI took 28.4 minutes
+at its last recorded run, over the 20 aimed at, and was not run again by hand on the later commits;
+and the revision log names change 2's flop by the database object of its D net instead of the net's
+name (flow/eco2.tcl, the spare-use line only). `runs/runs.rst` lists what has run.

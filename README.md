@@ -57,7 +57,7 @@ clock tree, pins and outline to the base's final database.
 | `pnc_eco2`: spare cells, nets rerouted, router violations | none left | 58 in 13 groups, 136, 0 | 0da0cbb, `release_first`, `make eco2-layout` |
 | Revisions: scan shift through every chain | all 8 chains | 8 of 8 each | 0da0cbb, `release_first`, `make eco1-scan`, `make eco2-scan` |
 | Revisions: DRC and LVS of the final layouts | clean | clean (258 rules, no marker; LVS ok) | 0da0cbb, `release_first` sign-off |
-| CI (`make ci` through `.ci/run`, empty HOME) | 20 minutes aimed at | passes in 28.4 min on a loaded machine | 9a0e26d |
+| CI (`make ci` through `.ci/run`, empty HOME) | 20 minutes aimed at | passes (10 passed) in 15.9 min from a fresh clone with an empty build folder | b646c03 |
 
 Two of the project's own checks stand in for targets that the sign-off command does not measure:
 `make check-final` (outline, utilization, keep-outs, pin sides, macro orientation, spare-cell area
@@ -127,7 +127,5 @@ sign-off misses: the register tree's skew (114.1 ps) and the hold-buffer share (
 figures aimed at; the input ports' hold at FF depends on which register the constraints take as
 the mean arrival, which the flow's report and sign-off choose differently (-8.3 ps against +4.0 ps,
 runs/release_first.rst); the worst data slew is 4 ps inside its limit; `pnc_eco2` keeps 5.4 ps of
-setup on the base's register read, whose request nets its read decode loads; CI took 28.4 minutes
-at its last recorded run, over the 20 aimed at, and was not run again by hand on the later commits;
-and the revision log names change 2's flop by the database object of its D net instead of the net's
+setup on the base's register read, whose request nets its read decode loads; and the revision log names change 2's flop by the database object of its D net instead of the net's
 name (flow/eco2.tcl, the spare-use line only). `runs/runs.rst` lists what has run.

@@ -416,8 +416,19 @@ Chains 0 to 6 hold ``clk`` flops and chain 7 the ``aclk`` flops.
      - ``test_mode`` = 1, ``scan_en`` = 1
 
 Clock gates are the kit's ICG cells behind ``pnc_clock_gate``. They gate each gather slot, the read
-word register, the smoother, and the configuration and status registers. The host stages and the
-lane datapaths run ungated.
+word register, the smoother, the configuration and status registers, and the clock of each of the
+nine macros. The host stages and the lane datapaths run ungated.
+
+Each macro's gate stands inside its SRAM wrapper (``pnc_sram_256x256``, ``pnc_sram_128x64``) and
+opens on the macro's access enable, the same signal that drives ``ce_in``, with ``scan_en`` as its
+test enable like every other gate. The macros' Liberty charges 1.345 pJ on every clock edge whether
+``ce_in`` is high or not, and a buffer macro is enabled about one cycle in thirteen (a write and a
+read per twelve samples, on one macro of its pair), so an ungated macro clock cost 25.7 mW of the
+85.85 mW of release 1.0 (run ``release_first``). With the gate, a macro sees a clock edge only when
+it is accessed. The function is unchanged: a macro's output is read only in the cycle after its
+read, and between accesses the gated macro holds its output where the ungated one drove it unknown.
+This change was made after RTL freeze, for the power report's reason, and the locked bench passes
+on it unchanged.
 
 Units
 -----
@@ -522,7 +533,10 @@ a top mesh of 1.6 um straps on M8 and M9 that carries the block's supply pins, a
 21.6 um pitch. Each via stack climbs one strap layer at a time, so every cut lands inside a strap
 of legal width. M5 straps cross every macro and drop to its M4 supply pins. Signals use M1 to M7.
 The static IR drop must stay at or under 3% per rail with 4.5 mW for each 256x256 macro and 1.0 mW
-for the 128x64. At the chip level the drop of the block and that of the chip grid add, so the chip
+for the 128x64. The block's power at TT on the workload is at most 65 mW, of which the macros'
+clock power from their Liberty (beside those 37.0 mW and the macros' leakage) is at most 3 mW;
+repair keeps every slew and capacitance at least 5% inside its limit, and hold repair adds under 5%
+of the standard cells. At the chip level the drop of the block and that of the chip grid add, so the chip
 budget must leave the block its 3%.
 
 The ``clk`` and ``aclk`` pins stand on the north edge in the middle of the host bus, one host pin
@@ -530,9 +544,25 @@ apart, and the ``clk`` tree starts from a root in the north band right below the
 of the core lies in the middle spare column between two macros. Its trunk reaches both bands and every pin channel, so that the registers at the
 ports arrive within 5% of the period of the mean. Tree buffers that the builder puts over a macro are
 moved to whichever band edge or free row beside the obstacle lies nearest the centre of their loads,
-and tree buffers in a spare column likewise. The buffer macros hang on the register
-tree one buffer ahead of the registers, so they are clocked early enough to meet their 50 ps hold
-without long buffer chains. The ``aclk`` wire from the north edge to the AXI4-Lite logic at the west
+and tree buffers in a spare column likewise.
+
+The register tree of ``clk`` is balanced over every register clock pin, gated trees and spare flops
+included, to a skew of at most 50 ps at SS extracted (40 ps aimed at), and the macro clock pins are
+reported on their own. The builder's tree is balanced subtree by subtree from the port down, at
+the tree stage and on measured arrivals: a buffer whose registers arrive late on average is
+upsized a step, one whose registers arrive early gets a delay buffer ahead of it, as long as none
+of its registers leaves the band. Each clock gate then joins the balance: an early gate gets delay
+buffers ahead of its clock input, and a late one takes its clock from one tree level higher. The
+spare flops hang on the nearest ungated register leaf instead of forming clusters of their own in
+the spare columns.
+
+Each macro's clock gate is the kit's strongest (ICGx8DC), since it drives the macro's 25 fF clock
+pin, and stands at that pin. It takes its clock from the clock input of the nearest gather-slot gate
+of its lane (the smoother's gate for the history macro). The registers that write a buffer macro
+are that lane's gather slots, behind their own gates and a two-level subtree, so the macro's clock
+leads them by the subtree at every corner and its 50 ps of hold on every input is met without
+delay cells. A gate whose macro's inputs still lack hold at FF climbs the tree a level at a time,
+as long as the macro's read and write paths keep their setup at SS. The ``aclk`` wire from the north edge to the AXI4-Lite logic at the west
 end of the south band, and a delay chain at its pin, bring ``aclk`` to the ``clk`` mean at the
 crossing registers. The register block ``u_regs`` sits where the placer puts it, near the smoother
 and the status sources in the north band, but its 32 response data registers (``clk``) and the gates

@@ -10,17 +10,17 @@ set tree_buffer BUFx12_ASAP7_75t_L
 # The tree builder skips a net whose driver is one of its own buffers.
 set feed_buffer BUFx16f_ASAP7_75t_L
 
-# Detach the macros' clock pins
-# The tree builder would give the macros a tree of their own, clocked well before the registers,
-# so they are hung on the register tree once it is built.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk]
-  lappend macro_clocks $iterm
-  $iterm disconnect
-}
-puts "pnc: [llength $macro_clocks] macro clock pins detached"
+# Detach the macro clock gates and the spare flops
+# Each macro's clock passes a gate of its own inside the SRAM wrapper. The tree builder would give
+# the gates a shallow tree of their own, clocked well before the registers, and the spare flops
+# in the spare columns and pin channels clusters of their own, so both are hung on the register
+# tree once it is built.
+source $flow_dir/tree_balance.tcl
+set macro_gate_pairs [macro_gates]
+foreach {gate macro} $macro_gate_pairs { [$gate findITerm CLK] disconnect }
+set spare_flop_list [spare_flops]
+foreach flop $spare_flop_list { [$flop findITerm CLK] disconnect }
+puts "pnc: [expr {[llength $macro_gate_pairs] / 2}] macro clock gates and [llength $spare_flop_list] spare flops detached"
 
 # Place the clk root in the north band below the clk pin
 # Both clock pins sit on the north edge above the middle of the macro row, so the root buffer
@@ -113,87 +113,35 @@ foreach inst [$block getInsts] {
 puts "pnc: $moved tree buffers moved off the macros and spare columns"
 estimate_parasitics -placement
 
-# Hang each macro clock pin on the net above its nearest ungated leaf buffer
-# One buffer stage ahead of the registers gives the macros' inputs most of their 50 ps of hold.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf*_${trunk}_regs [$inst getName]]} continue
-  set drives_registers 0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} { set drives_registers 1; break }
-  }
-  if {$drives_registers} { lappend leaves $inst }
-}
-foreach iterm $macro_clocks {
-  set box [$iterm getBBox]
-  set nearest ""
-  set best 1e18
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
-    if {$distance < $best} { set best $distance; set nearest $leaf }
-  }
-  set net [[$nearest findITerm A] getNet]
-  $iterm connect $net
-  puts [format "pnc: %s/clk on %s, %.1f um from leaf %s" [[$iterm getInst] getName] [$net getName] \
-    [expr {$best / double($dbu)}] [$nearest getName]]
-}
+# Hang each spare flop on its nearest register leaf
+set leaves [register_leaves $tree_buffer]
+hang_spare_flops $spare_flop_list $leaves
 
 # Legalize the tree
 detailed_placement -max_displacement {500 200}
 estimate_parasitics -placement
+
+# Balance the register tree
+# Subtrees whose registers arrive late are sped up and early ones delayed, from the top down, in
+# measured rounds. A BUFx4 delay buffer ahead of a tree buffer or gate adds about 28 ps at SS.
+set gate_step 28.0
+report_tree 5_cts_built
+balance_subtrees [expr {$leaf_band / 2}] $leaf_band $gate_step BUFx4_ASAP7_75t_L 3
 
 # Delay each clock gate to the ungated tree
 # The builder hangs the clock gates on a shallow tree of their own, so gated registers arrive
 # up to 100 ps before the others and their scan inputs miss hold. Buffers ahead of each gate's
 # clock pin make up the measured gap at the slow corner. Each round measures again, since a
 # buffer's delay depends on where it lands.
-proc gate_gaps {} {
-  set gates {}
-  foreach inst [find_insts {u_icg$}] {
-    lappend gates [$inst getName] [get_full_name [get_nets -of_objects [get_pins [$inst getName]/GCLK]]]
-  }
-  set gated {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    if {$clock ne "clk"} continue
-    dict for {pin corners} $pins {
-      set net [get_full_name [get_nets -of_objects $pin]]
-      set tree ungated
-      foreach {gate gate_net} $gates {
-        if {[string first $gate_net $net] >= 0} { set tree $gate; break }
-      }
-      dict lappend gated $tree [dict get $corners slow]
-    }
-  }
-  set reference [expr {[tcl::mathop::+ {*}[dict get $gated ungated]] / [llength [dict get $gated ungated]]}]
-  set gaps {}
-  dict for {gate times} $gated {
-    if {$gate eq "ungated"} continue
-    dict set gaps $gate [sta::time_sta_ui [expr {$reference - [tcl::mathop::+ {*}$times] / [llength $times]}]]
-  }
-  return $gaps
-}
-set gate_step 28.0
-set added 0
-for {set round 1} {$round <= 3} {incr round} {
-  set inserted 0
-  set worst 0.0
-  dict for {gate gap} [gate_gaps] {
-    set worst [expr {max($worst, abs($gap))}]
-    for {set i 0} {$i < int(round($gap / $gate_step))} {incr i} {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $gate/CLK] -buffer_name gate_delay
-      incr inserted
-    }
-  }
-  puts [format "pnc: gate balance round %d, worst gap %.1f ps, %d delay buffers added" $round $worst $inserted]
-  incr added $inserted
-  if {!$inserted} break
-  detailed_placement -max_displacement {500 200}
-  estimate_parasitics -placement
-}
-set gaps [gate_gaps]
-puts [format "pnc: %d delay buffers ahead of %d clock gates, gaps now %.1f to %.1f ps" $added [dict size $gaps] \
-  [tcl::mathfunc::min {*}[dict values $gaps]] [tcl::mathfunc::max {*}[dict values $gaps]]]
+balance_gates $gate_step 3
+
+report_tree 5_cts_leaves
+
+# Macro clock gates at their macros, on the tree level that gives the macro inputs their hold
+place_macro_gates $macro_gate_pairs $macro_hold_target $setup_margin
+detailed_placement -max_displacement {500 200}
+estimate_parasitics -placement
+report_macro_clocks 5_cts_tree
 
 # Balance aclk to clk with a delay chain at the aclk root
 # Each latency measure times the whole design, so the chain is sized from one trial buffer.

@@ -119,7 +119,7 @@ balance_port_registers [expr {[info exists ::env(PNC_PORT_BAND)] ? $::env(PNC_PO
 step_done $round port_skew
 
 # Repair slew, capacitance and fanout
-repair_design -verbose
+repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
 step_done $round repair_design
 
 # Repair setup

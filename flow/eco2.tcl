@@ -138,7 +138,7 @@ proc change_2 {} {
   $zero setDoNotTouch 0
   move_loads [list $d_pin] $next
   $zero setDoNotTouch 1
-  lappend ::spares_used [list [$flop getName] [[$flop getMaster] getName] FLOP $next [format %.1f $distance]]
+  lappend ::spares_used [list [$flop getName] [[$flop getMaster] getName] FLOP [$next getName] [format %.1f $distance]]
 
   # Read: a pending read of register 3 ORs the flag into bit 4
   # The decode follows the register read: pending = (request_toggle != response_toggle) & ~axi_reset,

@@ -11,7 +11,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_input_delay -clock clk 400 [get_ports {scan_en test_mode}]
 
 # Repair slew, capacitance and fanout
-repair_design -verbose
+repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
 read_sdc $::env(PNC_SDC)
 
 # Repair setup

@@ -18,7 +18,7 @@ global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/
 # Setup first, then hold on both corners with scan_en free, and the new cells are routed incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 free_scan_enable
 set hold_cells [get_lib_cells $hold_buffer_cells]

@@ -77,6 +77,9 @@ set status_spare_gates 10
 # Placement
 set place_density 0.62
 set setup_margin 20
+# repair_design keeps this share (%) inside each slew and capacitance limit, so that the routed
+# design stays at least 5% inside them
+set design_margin 10
 
 # Wire model
 # Fitted to the extracted parasitics of the first routed run (flow/calibrate_rc.tcl): its SPEF gives
@@ -88,6 +91,11 @@ set signal_wire_resistance 3.23151e-02
 set signal_wire_capacitance 0.153139
 
 # Clock trees and hold
+# Register leaf groups are balanced to within leaf_band of the mean clk arrival at the slow corner,
+# and each macro clock gate climbs the tree until its macro's inputs have macro_hold_target of
+# hold slack at the fast corner.
+set leaf_band 18.0
+set macro_hold_target 10.0
 set hold_margin 10
 set hold_buffer_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 

@@ -114,21 +114,23 @@ module pnc_buffer_lane (
   assign enable_hi = (local_write | local_read) & local_address[8];
 
   pnc_sram_256x256 u_sram_lo (
-    .clk    (clk),
-    .enable (enable_lo),
-    .write  (local_write),
-    .addr   (local_address[7:0]),
-    .wdata  (write_word),
-    .rdata  (read_lo)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (enable_lo),
+    .write       (local_write),
+    .addr        (local_address[7:0]),
+    .wdata       (write_word),
+    .rdata       (read_lo)
   );
 
   pnc_sram_256x256 u_sram_hi (
-    .clk    (clk),
-    .enable (enable_hi),
-    .write  (local_write),
-    .addr   (local_address[7:0]),
-    .wdata  (write_word),
-    .rdata  (read_hi)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (enable_hi),
+    .write       (local_write),
+    .addr        (local_address[7:0]),
+    .wdata       (write_word),
+    .rdata       (read_hi)
   );
 
   // read word register

@@ -193,12 +193,13 @@ module pnc_smoother (
     end
 
     pnc_sram_128x64 u_history (
-        .clk    (clk),
-        .enable (macro_enable),
-        .write  (macro_write),
-        .addr   (macro_address),
-        .wdata  (macro_wdata),
-        .rdata  (macro_rdata)
+        .clk         (clk),
+        .test_enable (test_enable),
+        .enable      (macro_enable),
+        .write       (macro_write),
+        .addr        (macro_address),
+        .wdata       (macro_wdata),
+        .rdata       (macro_rdata)
     );
 
     // hold one host read until the macro is free

@@ -109,6 +109,14 @@ step_done $round aclk_chain
 
 begin_edits $round
 
+# Balance the clk tree on the extracted wires
+# The gate trees are sparse and their long wires came out later than estimated, so subtrees are
+# balanced again here with the gated registers counted.
+source $flow_dir/tree_balance.tcl
+set ::subtree_through_gates 1
+balance_subtrees 9.0 18.0 28.0 BUFx4_ASAP7_75t_L 1 0
+step_done $round tree_balance
+
 # Balance the port registers' clocks
 # Sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean arrival,
 # and the tree left a few corner clusters up to 52 ps late on the extracted wires. The changed
@@ -124,8 +132,14 @@ step_done $round repair_design
 
 # Repair setup
 # Buffer removal is left out, since it merges routed nets as above.
+# The paths from aclk into clk get 50 ps more for this repair only. They start at the request
+# registers of u_axil, whose nets the revisions' register read decode loads, and they set the
+# base's setup margin, so the revisions keep at least that margin.
 set eco_setup_margin 10
+set eco_crossing_margin 50
+set_clock_uncertainty -setup [expr {28 + $eco_crossing_margin}] -from [get_clocks aclk] -to [get_clocks clk]
 repair_timing_estimated -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+unset_clock_uncertainty -setup -from [get_clocks aclk] -to [get_clocks clk]
 step_done $round repair_setup
 
 # Repair hold at both corners, shift paths included

@@ -261,7 +261,9 @@ proc report_tree {name} {
 # step before it gets a delay buffer ahead of it, as long as neither pushes any of its registers
 # beyond the band; otherwise its children are looked at. One change high in the tree serves a
 # whole region, where changes at the leaves loaded the nets above them and made new late leaves.
-# Registers behind clock gates are left out: the gate rounds balance them to the mean.
+# Registers behind clock gates are left out at the tree stage, where the gate rounds balance them
+# to the mean, and counted in the routed rounds, where a gate tree's wires made it late.
+set ::subtree_through_gates 0
 set ::buffer_sizes {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 proc subtree_offsets {net offsets memo_name} {
@@ -275,6 +277,9 @@ proc subtree_offsets {net offsets memo_name} {
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|CKBUF)} $master]} {
       set below [[$inst findITerm Y] getNet]
+      if {$below ne "NULL"} { lappend found {*}[subtree_offsets $below $offsets $memo_name] }
+    } elseif {$::subtree_through_gates && [string match ICG* $master]} {
+      set below [[$inst findITerm GCLK] getNet]
       if {$below ne "NULL"} { lappend found {*}[subtree_offsets $below $offsets $memo_name] }
     } elseif {[dict exists $offsets [$inst getName]]} {
       lappend found [dict get $offsets [$inst getName]]
@@ -311,7 +316,7 @@ proc balance_net {net offsets threshold band step delay_cell counts_name} {
   }
 }
 
-proc balance_subtrees {threshold band step delay_cell rounds} {
+proc balance_subtrees {threshold band step delay_cell rounds {legalize 1}} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $rounds} {incr round} {
     lassign [::clock_arrival::measure clk] clock pins means
@@ -336,7 +341,7 @@ proc balance_subtrees {threshold band step delay_cell rounds} {
     puts [format "pnc: subtree balance round %d: offsets %.1f to %.1f ps of the mean %.1f ps, %d buffers upsized, %d delay buffers" \
       $round [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [sta::time_sta_ui $mean] \
       $::balance_counts(upsized) $::balance_counts(delayed)]
-    if {!$::balance_counts(upsized) && !$::balance_counts(delayed)} break
+    if {!$::balance_counts(upsized) && !$::balance_counts(delayed) || !$legalize} break
     detailed_placement -max_displacement {500 200}
     estimate_parasitics -placement
   }

@@ -67,9 +67,13 @@ timing (`make sta-extracted`) and the hold buffer report (`make hold-report`).
 
 ## RTL freeze
 
-The RTL is frozen at the content of commit 2c7d1ba, which is what this pass implemented. From here
-an RTL change needs a reason from a report, a review or a failing test. No RTL change was called for
-by the reports of this pass. Coverage runs in CI with the bench and the mutants. No code is excluded
+The RTL was frozen at the content of commit 2c7d1ba. From there an RTL change needs a reason from a
+report, a review or a failing test. One change has been made since, for release 1.1 (commit
+0817687): each SRAM wrapper gates its macro's clock with the macro's access enable, behind the
+clock-gate wrapper with `scan_en` as test enable. Its reason is release 1.0's power report (run
+`release_first`): the macros' Liberty charges 1.345 pJ on every clock edge, enabled or not, which
+was 25.7 mW of the 85.85 mW at TT, while a buffer macro is accessed about one cycle in thirteen.
+The function is unchanged, and the locked testbench passes on the changed RTL as it stands. Coverage runs in CI with the bench and the mutants. No code is excluded
 from coverage. Two branches are not reached by the bench: the saturation of an event counter at
 0xFFFF (`rtl/pnc_regs.sv`, 65,535 events), and the test-mode reset bypass of the synchronizer
 (`rtl/pnc_reset_sync.sv`), which the functional bench never selects.

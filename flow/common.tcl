@@ -66,23 +66,6 @@ proc report_stage_timing {name} {
   puts "pnc: $name worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
 }
 
-# Hold each port to the band of its edge
-# No pin faces the macro row, whose end columns leave no room for port buffers. The clock pins
-# are placed by the floorplan on the north edge.
-proc constrain_pins {} {
-  global buffer_macro_pattern macro_halo_y
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set row [[lindex [find_insts $buffer_macro_pattern] 0] getBBox]
-  set south_band "0-[expr {[$row yMin] / double($dbu) - $macro_halo_y}]"
-  set north_band "[expr {[$row yMax] / double($dbu) + $macro_halo_y}]-[expr {[[$block getDieArea] yMax] / double($dbu)}]"
-  set_io_pin_constraint -pin_names [get_ports {rst_n aresetn s_axil_* test_mode scan_en scan_in[*] scan_out[*]}] \
-    -region left:$south_band
-  set_io_pin_constraint -pin_names [get_ports {s_axis_*}] -region left:$north_band
-  set_io_pin_constraint -pin_names [get_ports {ptrs_*}] -region right:$north_band
-  set_io_pin_constraint -pin_names [get_ports {m_axis_*}] -region right:$south_band
-}
-
 # Turn the spare-column blockages into an exclusive fence
 # The global placer diverges on a fence whose cells are all fixed, and the detailed placer rejects
 # taps under a hard blockage, so the columns are blockages until global placement and a fence after.

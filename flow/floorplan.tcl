@@ -147,8 +147,10 @@ foreach clock {clk aclk} gap [list $middle_gap [expr {$middle_gap + 1}]] {
   puts [format "pnc: %s pin at x %.3f um on the north edge" $clock $x]
 }
 
-# Place the other pins
-constrain_pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Place the other pins where release 1.0 has them
+# The chip top takes each release without change only if every pin keeps its position and layer,
+# and the pin placer moved 181 of them on the gated netlist, so the pins come from release 1.0's
+# LEF view (flow/pin_file.py).
+source $flow_dir/pins.tcl
 
 save_stage 2_floorplan

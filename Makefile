@@ -60,7 +60,7 @@ $(NETLIST): $(STAMPS)/synth.hash
 # Floorplan, macros and pins
 floorplan: $(OUT)/2_floorplan.odb
 $(STAMPS)/floorplan.hash: $(NETLIST) FORCE
-	$(call hash_stamp,$(NETLIST) flow/floorplan.tcl $(COMMON))
+	$(call hash_stamp,$(NETLIST) flow/floorplan.tcl flow/pins.tcl $(COMMON))
 $(OUT)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(call run_stage,floorplan,2_floorplan)
 

@@ -171,3 +171,52 @@ rows.
      - the specification and integration notes now give the pin positions, column widths and the
        placement of ``u_regs`` and its response registers
      - the floorplan stage's pin report and ``make check-layout``
+
+Review of the gated macro clocks and the balanced tree
+------------------------------------------------------
+
+Gating the macro clocks and balancing the tree across the gates changed the clocking, floorplan and
+power parts of the plan, so the changed plan was reviewed again by a reader who had no part in it,
+with the requirements, the specification's changed sections and the scripts. The reader worked
+each case on the tree-stage and routed databases of run ``recover_first``. Cases that showed no
+fault are the gate enable's setup at SS (481.6 ps lanes, 140.5 ps history macro, routed) and hold at
+FF (82.8 ps), glitches on the enable (it changes only while the gate's latch is closed), lost or
+doubled accesses (the enable is the ``ce_in`` net), macro input setup (558.9 ps) and the read path
+(586.3 ps setup, 101.3 ps hold), the held macro output (every reader captures once, the cycle after
+its read), scan (``scan_en`` opens the gates and no macro output reaches a chain in shift), the
+spare flops (all on ungated ``clk`` leaves, so change 2 still finds its flop), the reference
+register (the flow's choice is within 1.43 ps of sign-off's) and the power figures (1.8 mW of macro
+clock power gated).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - A macro's ``ce_in``, ``we_in``, ``addr_in`` and ``wd_in[252]`` come from the lane's ungated
+       address, write, read and long-mark registers, not from the gather slots, and on the routed
+       wires the macro clock led ``u_lane3/local_address[8]`` by only 4.4 ps, so four macros missed
+       input hold at FF by up to 1.5 ps where the tree stage had shown 10.7 ps or more
+     - serious
+     - the ECO rounds repair them on the extracted wires (26 hold buffers before macro inputs, from
+       2,196 in release 1.0); hanging those registers and the macro gate on one branch is open
+     - ``make hold-report`` on the final database of run ``recover_first``; sign-off's hold check
+   * - R21
+     - The tree stage measured 36.6 ps of skew on placement estimates, but the sparse gate trees came
+       out late on their routed wires (lane 2's slots 54 ps after the mean) and the skew read
+       82.3 ps at SS extracted, with nothing after the tree stage to balance it
+     - serious
+     - each ECO round balances subtrees again on the extracted wires with the gated registers
+       counted; the skew fell to 67.2 and 53.8 ps, still 3.8 ps over the 50 ps
+     - the ECO rounds of run ``recover_first`` (runs/recover_first.rst); open
+   * - R22
+     - R4's rule that every gate's enable includes the synchronized reset does not hold for the macro
+       gates, which need no reset since every access source is reset
+     - minor
+     - the specification states the macro gates' enable as the access enable alone
+     - bench run ``reset_core`` on the changed RTL

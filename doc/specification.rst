@@ -392,9 +392,10 @@ symbol.
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each is asserted
 asynchronously and released through a two-stage synchronizer of asynchronous-clear flops in its own
 domain. Every other register uses the synchronized reset synchronously, because the kit's scan flops
-have no asynchronous reset. Every clock gate's enable is its function enable OR its domain's
-synchronized reset, so that a reset reaches registers behind a closed gate. The behaviour of each
-reset alone, its minimum length and the first accesses after it are given in the interface
+have no asynchronous reset. Every register clock gate's enable is its function enable OR its
+domain's synchronized reset, so that a reset reaches registers behind a closed gate. A macro's gate
+opens on its access enable alone, since a macro holds no reset state and every access source is
+reset. The behaviour of each reset alone, its minimum length and the first accesses after it are given in the interface
 description.
 
 The block has full scan. ``test_mode`` is static and bypasses both reset synchronizers, so that the
@@ -558,11 +559,13 @@ the spare columns.
 
 Each macro's clock gate is the kit's strongest (ICGx8DC), since it drives the macro's 25 fF clock
 pin, and stands at that pin. It takes its clock from the clock input of the nearest gather-slot gate
-of its lane (the smoother's gate for the history macro). The registers that write a buffer macro
-are that lane's gather slots, behind their own gates and a two-level subtree, so the macro's clock
-leads them by the subtree at every corner and its 50 ps of hold on every input is met without
-delay cells. A gate whose macro's inputs still lack hold at FF climbs the tree a level at a time,
-as long as the macro's read and write paths keep their setup at SS. The ``aclk`` wire from the north edge to the AXI4-Lite logic at the west
+of its lane (the smoother's gate for the history macro). The gather slots that write the data word
+sit behind their own gates and a two-level subtree, so the macro's clock leads them by that subtree
+at every corner, and their 50 ps of hold at the macro needs no delay cells. The macro's enable,
+write, address and long-mark inputs come from the lane's ungated registers on the register tree,
+whose lead over the macro is only a few ps on the routed wires, so those inputs take the few hold
+buffers that repair adds. A gate whose macro's inputs lack hold at FF on the estimates climbs the
+tree a level at a time, as long as the macro's read and write paths keep their setup at SS. The ``aclk`` wire from the north edge to the AXI4-Lite logic at the west
 end of the south band, and a delay chain at its pin, bring ``aclk`` to the ``clk`` mean at the
 crossing registers. The register block ``u_regs`` sits where the placer puts it, near the smoother
 and the status sources in the north band, but its 32 response data registers (``clk``) and the gates

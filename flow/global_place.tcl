@@ -6,12 +6,9 @@ open_stage $out_dir/3_spares.odb
 # Buffer the ports
 buffer_ports
 
-# Place once without the pins, then place the pins against the cells
+# Place once without the pins, then again with the pins, driven by timing
+# The pins stay where the floorplan put them from release 1.0's pin file.
 global_placement -skip_io -density $place_density
-constrain_pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
-
-# Place again with the pins, driven by timing
 global_placement -density $place_density -timing_driven
 
 # Move the AXI4-Lite response data registers beside u_axil

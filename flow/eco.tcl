@@ -132,11 +132,11 @@ step_done $round repair_design
 
 # Repair setup
 # Buffer removal is left out, since it merges routed nets as above.
-# The paths from aclk into clk get 50 ps more for this repair only. They start at the request
+# The paths from aclk into clk get 65 ps more for this repair only. They start at the request
 # registers of u_axil, whose nets the revisions' register read decode loads, and they set the
 # base's setup margin, so the revisions keep at least that margin.
 set eco_setup_margin 10
-set eco_crossing_margin 50
+set eco_crossing_margin 65
 set_clock_uncertainty -setup [expr {28 + $eco_crossing_margin}] -from [get_clocks aclk] -to [get_clocks clk]
 repair_timing_estimated -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 unset_clock_uncertainty -setup -from [get_clocks aclk] -to [get_clocks clk]

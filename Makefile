@@ -114,7 +114,7 @@ $(OUT)/4_place.odb: $(STAMPS)/place.hash
 	$(call run_stage,detail_place,4_place)
 
 # Clock trees and post-tree repair
-.PHONY: cts groute route final scan-sim-final slvt-final check-final picture-gds
+.PHONY: cts groute route final scan-sim-final slvt-final check-final pins-check pins-check-bad picture-gds
 CORNERS_TCL := flow/corners.tcl
 cts: $(OUT)/5_cts.odb
 $(STAMPS)/cts.hash: $(OUT)/4_place.odb FORCE
@@ -268,6 +268,17 @@ scan-sim-final: $(OUT)/6_final.odb
 
 slvt-final: $(OUT)/6_final.odb
 	openroad -python -no_splash tests/scan/check_slvt.py $(OUT)/6_final.odb
+
+# Every signal pin's layer and rectangle against release 1.0's pin file, and the same with one pin
+# moved a track, which must fail
+pins-check: $(OUT)/6_final.odb
+	openroad -python -no_splash -exit flow/pins_check.py $(OUT)/6_final.odb flow/pins.tcl 2>&1 | grep "^pins"; exit $${PIPESTATUS[0]}
+
+pins-check-bad: $(OUT)/6_final.odb
+	@openroad -python -no_splash -exit flow/pins_check.py $(OUT)/6_final.odb flow/pins.tcl clk > $(OUT)/logs/pins_bad.log 2>&1; \
+	if [ $$? -eq 0 ] || ! grep -q "^pins: differing .*\bclk\b" $(OUT)/logs/pins_bad.log; then \
+	  echo "pnc: the pin check did not fail on the moved clk pin"; exit 1; fi; \
+	echo "pnc: the pin check failed on the moved clk pin, as it must"
 
 check-final: $(OUT)/6_final.odb
 	@PNC_OUT=$(OUT) PNC_DB=$(OUT)/6_final.odb PNC_SDC=$(SDC_FUNC) $(OPENROAD) flow/check_layout.tcl

@@ -59,6 +59,32 @@ clock tree, pins and outline to the base's final database.
 | Revisions: DRC and LVS of the final layouts | clean | clean (258 rules, no marker; LVS ok) | 0da0cbb, `release_first` sign-off |
 | CI (`make ci` through `.ci/run`, empty HOME) | 20 minutes aimed at | passes (10 passed) in 15.9 min from a fresh clone with an empty build folder | b646c03 |
 
+## Release 1.1 (under way)
+
+Release 1.1 recovers power and area on the same function, constraints, outline and pins: each
+macro's clock is gated with its access enable, the `clk` tree is balanced across the gates and
+again on the extracted wires, and repair keeps 10% inside each slew and capacitance limit. Run
+`recover_first` (runs/recover_first.rst) built the base at commit ab14300 in the working copy and
+both revisions on it, and `make signoff` recorded the figures below. It is not the release: the
+pin placer had moved 181 pins on the gated netlist, so commits 430668f and 56ce9a0 place every pin
+from release 1.0's LEF view, and the base must be rebuilt from a clean checkout for release 1.1.
+
+| Figure | Release 1.1 target | Release 1.0 (0da0cbb, `release_first`) | `recover_first` (ab14300) |
+|---|---|---|---|
+| Sign-off verdict, `pnc` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (28 passed) |
+| Power at TT on the workload | at most 65 mW | 85.85 mW | 61.14 mW: clock 6.94, sequential 8.58, combinational 6.28, macros 39.35, standard-cell leakage 1.24 |
+| Macro clock power from the Liberty | at most 3 mW | 25.7 mW | 1.19 mW |
+| `clk` register skew at SS extracted | at most 50 ps, 40 aimed at | 114.1 ps | 53.8 ps (missed); mean 370.7 ps, `aclk` mean 351.7 ps; macro clock pins about 50 to 100 ps before the mean |
+| Hold buffers, share of standard cells | under 5% | 5,222 (8.7%) | 2,584 (4.5% of 57,530): 1,160 port, 1,009 function data, 389 scan input, 26 macro input |
+| Standard-cell area | below 8,065.6 um2 | 8,065.6 um2 | 7,848.7 um2 |
+| Worst data slew | at least 5% inside | 315.9 of 320 ps | 285.2 of 320 ps (10.9% inside) |
+| Clock pin slew at TT | at most 60 ps | 31.1 ps | 55.1 ps |
+| Port registers from the mean, SS | within 47.1 ps | 42.5 ps | 22.4 ps |
+| Setup at SS; hold at SS, TT, FF | no negative slack | +10.8; +13.8, +16.5, +4.0 ps | +11.9; +14.5, +14.0, +2.1 ps |
+| Hold at FF, flow's report and sign-off | both at least 0 | -8.3 and +4.0 ps | +2.1 and +2.1 ps |
+| Static IR drop, VDD and VSS | at most 3% | 1.59%, 1.46% | 0.91%, 0.93% |
+| Pins against release 1.0's LEF | all equal | | 181 of 1,098 moved (placed from the pin file from 430668f) |
+
 Two of the project's own checks stand in for targets that the sign-off command does not measure:
 `make check-final` (outline, utilization, keep-outs, pin sides, macro orientation, spare-cell area
 and reach, routing layers and the grid's M7 straps) and `make slvt-final`. Both run on the final
@@ -104,6 +130,7 @@ sign-off tool. Nothing else is fetched.
 | `make bench` | the testbench's runs on the RTL under `signoff` |
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make check-layout` | holds a placed database to the floorplan and scan targets |
+| `make pins-check`, `make pins-check-bad` | every signal pin's layer and rectangle on the final database against release 1.0's (flow/pins.tcl), and the same with one pin moved, which must fail |
 | `make scan-sim`, `make xcheck`, `make slvt` | the scan shift simulation, the four-state reset simulation and the SLVT share; `scan-sim-final`, `slvt-final` and `check-final` run on the final database |
 | `make picture`, `make picture-gds` | draws a stage database, or M2 to M7 of the GDS, as a PNG |
 
@@ -126,10 +153,22 @@ sign-off tool. Nothing else is fetched.
 
 ## Open items
 
-Nothing stands in signoff/pending: release 1.0 passed sign-off at all three levels. Open, and not
-sign-off misses: the register tree's skew (114.1 ps) and the hold-buffer share (8.7%) miss the
-figures aimed at; the input ports' hold at FF depends on which register the constraints take as
-the mean arrival, which the flow's report and sign-off choose differently (-8.3 ps against +4.0 ps,
-runs/release_first.rst); the worst data slew is 4 ps inside its limit; `pnc_eco2` keeps 5.4 ps of
-setup on the base's register read, whose request nets its read decode loads; and the revision log names change 2's flop by the database object of its D net instead of the net's
-name (flow/eco2.tcl, the spare-use line only). `runs/runs.rst` lists what has run.
+Nothing stands in signoff/pending: release 1.0 passed sign-off at all three levels, and run
+`recover_first` passed it at `pnc`. Open for release 1.1, and not sign-off misses:
+
+- The base must be rebuilt from commit d70cd31 or later, whose pins equal release 1.0's, and
+  released by `make signoff RELEASE=1` from a clean checkout after a recording run.
+- The `clk` register skew is 53.8 ps at SS extracted against the 50 ps of the target: each ECO
+  round's tree balance is placed on estimates, and its delay buffers come out later once routed.
+- `pnc_eco2` keeps 1.3 ps of setup (flow report) on `u_axil/request_write` to
+  `u_regs/response_data[4]`, against the base's 11.9 ps. Change 2's read OR2 adds 48 ps behind two
+  BUFx3 that carry the request north with 100 ps edges; the ECO rounds' 50 ps of extra margin on
+  the `aclk` to `clk` paths was about 12 ps short, and commit d70cd31 raises it to 65 ps for the
+  rebuilt base.
+- 26 hold buffers stand before macro inputs: the lane's ungated address, write and read registers
+  drive `ce_in`, `we_in` and `addr_in`, and the macro gate leads them by a few ps only (design
+  review R20). The port registers take 1,160 hold buffers for 983 registers.
+- The integration notes, the spare-cell map and the hand-off views are not yet regenerated for
+  release 1.1, and CI has not been run on the changed RTL.
+
+`runs/runs.rst` lists what has run.

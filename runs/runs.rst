@@ -145,6 +145,16 @@ uncertainty. A dash means the stage was not reached.
      - 0
      - none (258 rules) at each level; XOR 0 of 33 layers per revision
      - 8,065.6 um2 (sign-off), 60,001 cells
+   * - recover_first
+     - 0817687 to ab14300
+     - gated macro clocks and the balanced tree; ``pnc`` signed off (SIGNOFF PASS), both revisions
+       routed on it (sign-off below in runs/recover_first.rst)
+     - +11.9 ps (``pnc``)
+     - 0
+     - +14.5 ps (SS), +2.1 ps (FF)
+     - 0
+     - none (258 rules)
+     - 7,848.7 um2 (sign-off), 57,530 cells; 61.14 mW
 
 Records: ``synth_first.rst``, ``place_first.rst``, ``groute_first.rst``, ``route_first.rst``,
-``close_first.rst``, ``clean_first.rst``, ``revisions_first.rst``, ``release_first.rst``.
+``close_first.rst``, ``clean_first.rst``, ``revisions_first.rst``, ``release_first.rst``, ``recover_first.rst``.

@@ -65,7 +65,7 @@ Release 1.1 recovers power and area on the same function, constraints, outline a
 macro's clock is gated with its access enable, the `clk` tree is balanced across the gates and
 again on the extracted wires, and repair keeps 10% inside each slew and capacitance limit. Run
 `recover_first` (runs/recover_first.rst) built the base at commit ab14300 in the working copy and
-both revisions on it, and `make signoff` recorded the figures below. It is not the release: the
+both revisions on it, and `make signoff` recorded the figures below (runs/signoff.csv). It is not the release: the
 pin placer had moved 181 pins on the gated netlist, so commits 430668f and 56ce9a0 place every pin
 from release 1.0's LEF view, and the base must be rebuilt from a clean checkout for release 1.1.
 
@@ -83,6 +83,9 @@ from release 1.0's LEF view, and the base must be rebuilt from a clean checkout 
 | Setup at SS; hold at SS, TT, FF | no negative slack | +10.8; +13.8, +16.5, +4.0 ps | +11.9; +14.5, +14.0, +2.1 ps |
 | Hold at FF, flow's report and sign-off | both at least 0 | -8.3 and +4.0 ps | +2.1 and +2.1 ps |
 | Static IR drop, VDD and VSS | at most 3% | 1.59%, 1.46% | 0.91%, 0.93% |
+| Sign-off verdict, `pnc_eco1` and `pnc_eco2` | SIGNOFF PASS, XOR clean, scan 8 of 8 | SIGNOFF PASS (30 passed each) | SIGNOFF PASS (29 passed each), XOR 0 of 33 layers each, scan 8 of 8 each |
+| `pnc_eco1`: setup at SS; hold at SS, TT, FF | no negative slack, at least the base's setup | +10.7; +13.8, +16.5, +4.0 ps | +11.9; +14.6, +14.0, +2.1 ps; 33 spare cells, 82 nets, 0 router violations |
+| `pnc_eco2`: setup at SS; hold at SS, TT, FF | no negative slack, at least the base's setup | +5.4; +13.7, +16.5, +4.0 ps | +1.3 (missed the base's 11.9); +14.5, +12.2, +0.8 ps; 61 spare cells, 139 nets, 0 router violations |
 | Pins against release 1.0's LEF | all equal | | 181 of 1,098 moved (placed from the pin file from 430668f) |
 
 Two of the project's own checks stand in for targets that the sign-off command does not measure:

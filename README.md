@@ -69,6 +69,9 @@ both revisions on it, and `make signoff` recorded the figures below (runs/signof
 pin placer had moved 181 pins on the gated netlist, so commits 430668f and 56ce9a0 place every pin
 from release 1.0's LEF view, and the base must be rebuilt from a clean checkout for release 1.1.
 
+Release 1.0 stays buildable from its commit: in a clean clone, `git checkout 0da0cbb` and `make
+signoff RELEASE=1` with an empty `build/` rebuild it and compare it with its own record.
+
 | Figure | Release 1.1 target | Release 1.0 (0da0cbb, `release_first`) | `recover_first` (ab14300) |
 |---|---|---|---|
 | Sign-off verdict, `pnc` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (28 passed) |

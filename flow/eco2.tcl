@@ -20,14 +20,18 @@ proc on_clk_leaf {inst} {
 }
 
 # The copy of a net through its buffer tree whose driver lies nearest a point, so that a new load
-# taps a leaf nearby instead of loading the root; with by_slack set, of the copies whose drivers
-# lie within twice the spare reach, the one with the most setup slack, so that the new load stays
-# off the tree's critical paths
-proc nearest_copy {net point {by_slack 0}} {
+# taps a leaf nearby instead of loading the root; with by_wire set, the copy whose new route is
+# shortest: a tapped net loses its wires and is routed anew, so its cost is its own half-perimeter
+# plus the way from its pins' box to the point. The register read's request nets are long trunks
+# near the read register, and a trunk routed anew came out slower (in run recover_second, the
+# 140 um trunk of request_address[0] gained 40 ps of wire delay and took pnc_eco2 to -5.6 ps), so
+# the short net between the request register's logic and its first trunk buffer is taken instead.
+proc nearest_copy {net point {by_wire 0}} {
   set nearest [list 1e30 $net]
-  set best [list -1e30 ""]
+  set best [list 1e30 ""]
   set nets [list $net]
   set seen [dict create]
+  lassign $point px py
   while {[llength $nets]} {
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
@@ -36,12 +40,13 @@ proc nearest_copy {net point {by_slack 0}} {
     set source [driver $net]
     if {$source ne ""} {
       lassign [centre [$source getInst]] x y
-      set distance [expr {(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / double($::dbu)}]
+      set distance [expr {(abs($x - $px) + abs($y - $py)) / double($::dbu)}]
       if {$distance < [lindex $nearest 0]} { set nearest [list $distance $net] }
-      set pin [get_pins -quiet "[[$source getInst] getName]/[[$source getMTerm] getName]"]
-      if {$by_slack && $pin ne "" && $distance <= 2 * $::spare_reach} {
-        set slack [get_property $pin slack_max]
-        if {$slack > [lindex $best 0]} { set best [list $slack $net] }
+      if {$by_wire} {
+        set box [$net getTermBBox]
+        set way [expr {(max(0, [$box xMin] - $px, $px - [$box xMax]) + max(0, [$box yMin] - $py, $py - [$box yMax])) / double($::dbu)}]
+        set cost [expr {$way + ([$box dx] + [$box dy]) / double($::dbu)}]
+        if {$cost < [lindex $best 0]} { set best [list $cost $net] }
       }
     }
     foreach load [loads $net] {
@@ -51,7 +56,10 @@ proc nearest_copy {net point {by_slack 0}} {
       }
     }
   }
-  if {[lindex $best 1] ne ""} { return [lindex $best 1] }
+  if {[lindex $best 1] ne ""} {
+    puts [format "pnc: change 2 taps %s for %.1f um of new route" [plain [[lindex $best 1] getName]] [lindex $best 0]]
+    return [lindex $best 1]
+  }
   return [lindex $nearest 1]
 }
 
@@ -155,7 +163,7 @@ proc change_2 {} {
     }
   }
   set near [list $response]
-  # The request nets are tapped at the copies nearby in their buffer trees with the most slack
+  # The request nets are tapped at the copies of their buffer trees with the shortest new route
   set point [centre $response]
   set address [lmap bit {0 1 2 3 4 5 6 7 8 9} { nearest_copy [named_net "request_address\[$bit\]"] $point 1 }]
   set toggles [lmap name {request_toggle response_toggle} { nearest_copy [named_net $name] $point 1 }]

@@ -203,17 +203,21 @@ clock power gated).
        wires the macro clock led ``u_lane3/local_address[8]`` by only 4.4 ps, so four macros missed
        input hold at FF by up to 1.5 ps where the tree stage had shown 10.7 ps or more
      - serious
-     - the ECO rounds repair them on the extracted wires (26 hold buffers before macro inputs, from
-       2,196 in release 1.0); hanging those registers and the macro gate on one branch is open
-     - ``make hold-report`` on the final database of run ``recover_first``; sign-off's hold check
+     - the ECO rounds repair them on the extracted wires (26 hold buffers before macro inputs in run
+       ``recover_first`` and 92 in run ``recover_second``, from 2,196 in release 1.0); hanging those
+       registers and the macro gate on one branch is open
+     - ``make hold-report`` on the final databases of runs ``recover_first`` and
+       ``recover_second``; sign-off's hold check
    * - R21
      - The tree stage measured 36.6 ps of skew on placement estimates, but the sparse gate trees came
        out late on their routed wires (lane 2's slots 54 ps after the mean) and the skew read
        82.3 ps at SS extracted, with nothing after the tree stage to balance it
      - serious
      - each ECO round balances subtrees again on the extracted wires with the gated registers
-       counted; the skew fell to 67.2 and 53.8 ps, still 3.8 ps over the 50 ps
-     - the ECO rounds of run ``recover_first`` (runs/recover_first.rst); open
+       counted; the skew fell to 67.2 and 53.8 ps in run ``recover_first``, and to 62.7 and 48.2 ps
+       in run ``recover_second`` (within the 50 ps, not the 40 ps aimed at)
+     - the ECO rounds of runs ``recover_first`` and ``recover_second`` (runs/recover_first.rst,
+       runs/recover_second.rst); sign-off's ``clock_skew_ns``; the 40 ps aimed at is open
    * - R22
      - R4's rule that every gate's enable includes the synchronized reset does not hold for the macro
        gates, which need no reset since every access source is reset

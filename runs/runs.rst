@@ -155,6 +155,17 @@ uncertainty. A dash means the stage was not reached.
      - 0
      - none (258 rules)
      - 7,848.7 um2 (sign-off), 57,530 cells; 61.14 mW
+   * - recover_second
+     - f71148b, 4c644d6
+     - the base rebuilt with release 1.0's pins, both revisions on it, every level recorded by
+       ``make signoff``; ``pnc_eco2``'s first route missed setup (-5.6 ps), fixed at 4c644d6
+     - +21.8 ps at each level
+     - 0
+     - +17.9 ps (SS), +6.7 ps (FF)
+     - 0
+     - none (258 rules)
+     - 7,830.8 um2 (sign-off), 57,367 cells; 61.01 mW
 
 Records: ``synth_first.rst``, ``place_first.rst``, ``groute_first.rst``, ``route_first.rst``,
-``close_first.rst``, ``clean_first.rst``, ``revisions_first.rst``, ``release_first.rst``, ``recover_first.rst``.
+``close_first.rst``, ``clean_first.rst``, ``revisions_first.rst``, ``release_first.rst``, ``recover_first.rst``,
+``recover_second.rst``.

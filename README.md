@@ -63,33 +63,36 @@ clock tree, pins and outline to the base's final database.
 
 Release 1.1 recovers power and area on the same function, constraints, outline and pins: each
 macro's clock is gated with its access enable, the `clk` tree is balanced across the gates and
-again on the extracted wires, and repair keeps 10% inside each slew and capacitance limit. Run
-`recover_first` (runs/recover_first.rst) built the base at commit ab14300 in the working copy and
-both revisions on it, and `make signoff` recorded the figures below (runs/signoff.csv). It is not the release: the
-pin placer had moved 181 pins on the gated netlist, so commits 430668f and 56ce9a0 place every pin
-from release 1.0's LEF view, and the base must be rebuilt from a clean checkout for release 1.1.
+again on the extracted wires, repair keeps 10% inside each slew and capacitance limit, and every
+pin is placed from release 1.0's pin file. Run `recover_first` (runs/recover_first.rst, commit
+ab14300) decided the methods; its base had 181 moved pins. Run `recover_second`
+(runs/recover_second.rst) rebuilt the base at the design of commit f71148b, routed both revisions
+on it, and recorded the figures below with `make signoff` (runs/signoff.csv); `pnc_eco2` was routed
+again after commit 4c644d6 changed only its own mapping. The release itself is `make signoff
+RELEASE=1` from a clean checkout of the recording commit.
 
 Release 1.0 stays buildable from its commit: in a clean clone, `git checkout 0da0cbb` and `make
 signoff RELEASE=1` with an empty `build/` rebuild it and compare it with its own record.
 
-| Figure | Release 1.1 target | Release 1.0 (0da0cbb, `release_first`) | `recover_first` (ab14300) |
+| Figure | Release 1.1 target | Release 1.0 (0da0cbb, `release_first`) | `recover_second` (f71148b; `pnc_eco2` at 4c644d6) |
 |---|---|---|---|
-| Sign-off verdict, `pnc` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (28 passed) |
-| Power at TT on the workload | at most 65 mW | 85.85 mW | 61.14 mW: clock 6.94, sequential 8.58, combinational 6.28, macros 39.35, standard-cell leakage 1.24 |
+| Sign-off verdict, `pnc` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (28 passed, record written) |
+| Power at TT on the workload | at most 65 mW | 85.85 mW | 61.01 mW: clock 6.82, sequential 8.59, combinational 6.25, macros 39.35, standard-cell leakage 1.24 |
 | Macro clock power from the Liberty | at most 3 mW | 25.7 mW | 1.19 mW |
-| `clk` register skew at SS extracted | at most 50 ps, 40 aimed at | 114.1 ps | 53.8 ps (missed); mean 370.7 ps, `aclk` mean 351.7 ps; macro clock pins about 50 to 100 ps before the mean |
-| Hold buffers, share of standard cells | under 5% | 5,222 (8.7%) | 2,584 (4.5% of 57,530): 1,160 port, 1,009 function data, 389 scan input, 26 macro input |
-| Standard-cell area | below 8,065.6 um2 | 8,065.6 um2 | 7,848.7 um2 |
-| Worst data slew | at least 5% inside | 315.9 of 320 ps | 285.2 of 320 ps (10.9% inside) |
-| Clock pin slew at TT | at most 60 ps | 31.1 ps | 55.1 ps |
-| Port registers from the mean, SS | within 47.1 ps | 42.5 ps | 22.4 ps |
-| Setup at SS; hold at SS, TT, FF | no negative slack | +10.8; +13.8, +16.5, +4.0 ps | +11.9; +14.5, +14.0, +2.1 ps |
-| Hold at FF, flow's report and sign-off | both at least 0 | -8.3 and +4.0 ps | +2.1 and +2.1 ps |
-| Static IR drop, VDD and VSS | at most 3% | 1.59%, 1.46% | 0.91%, 0.93% |
-| Sign-off verdict, `pnc_eco1` and `pnc_eco2` | SIGNOFF PASS, XOR clean, scan 8 of 8 | SIGNOFF PASS (30 passed each) | SIGNOFF PASS (29 passed each), XOR 0 of 33 layers each, scan 8 of 8 each |
-| `pnc_eco1`: setup at SS; hold at SS, TT, FF | no negative slack, at least the base's setup | +10.7; +13.8, +16.5, +4.0 ps | +11.9; +14.6, +14.0, +2.1 ps; 33 spare cells, 82 nets, 0 router violations |
-| `pnc_eco2`: setup at SS; hold at SS, TT, FF | no negative slack, at least the base's setup | +5.4; +13.7, +16.5, +4.0 ps | +1.3 (missed the base's 11.9); +14.5, +12.2, +0.8 ps; 61 spare cells, 139 nets, 0 router violations |
-| Pins against release 1.0's LEF | all equal | | 181 of 1,098 moved (placed from the pin file from 430668f) |
+| `clk` register skew at SS extracted | at most 50 ps, 40 aimed at | 114.1 ps | 48.2 ps (sign-off and flow); mean 365.0 ps, `aclk` mean 354.1 ps (skew 1.8 ps); macro clock pins 56 to 108 ps before the mean (tree stage) |
+| Hold buffers, share of standard cells | under 5% | 5,222 (8.7%) | 2,453 (4.3% of 57,367): 1,082 port, 905 function data, 374 scan input, 92 macro input |
+| Standard-cell area | below 8,065.6 um2 | 8,065.6 um2 | 7,830.8 um2 |
+| Worst data slew | at least 5% inside | 315.9 of 320 ps | 287.0 of 320 ps (10.3% inside) |
+| Clock pin slew at TT | at most 60 ps | 31.1 ps | 31.2 ps |
+| Port registers from the mean, SS | within 47.1 ps | 42.5 ps | 12.4 ps |
+| Setup at SS; hold at SS, TT, FF | no negative slack | +10.8; +13.8, +16.5, +4.0 ps | +21.8; +17.9, +15.2, +6.7 ps |
+| Hold at FF, flow's report and sign-off | both at least 0 | -8.3 and +4.0 ps | +6.7 and +6.7 ps |
+| Static IR drop, VDD and VSS | at most 3% | 1.59%, 1.46% | 0.84%, 0.90% |
+| Pins against release 1.0's LEF | all equal | | 1,098 of 1,098 equal (`make pins-check`) |
+| Sign-off verdict, `pnc_eco1` | SIGNOFF PASS, XOR clean, scan 8 of 8 | SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed), XOR 0 of 33 layers, scan 8 of 8 |
+| `pnc_eco1`: setup at SS; hold at SS, TT, FF | no negative slack, at least the base's setup | +10.7; +13.8, +16.5, +4.0 ps | +21.8; +18.2, +15.2, +6.7 ps; 33 spare cells, 82 nets, 0 router violations |
+| Sign-off verdict, `pnc_eco2` | SIGNOFF PASS, XOR clean, scan 8 of 8 | SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed), XOR 0 of 33 layers, scan 8 of 8 |
+| `pnc_eco2`: setup at SS; hold at SS, TT, FF | no negative slack, at least the base's setup | +5.4; +13.7, +16.5, +4.0 ps | +21.8 (the base's); +18.3, +15.2, +6.7 ps; 60 spare cells, 138 nets, 0 router violations |
 
 Two of the project's own checks stand in for targets that the sign-off command does not measure:
 `make check-final` (outline, utilization, keep-outs, pin sides, macro orientation, spare-cell area
@@ -160,21 +163,14 @@ sign-off tool. Nothing else is fetched.
 ## Open items
 
 Nothing stands in signoff/pending: release 1.0 passed sign-off at all three levels, and run
-`recover_first` passed it at `pnc`. Open for release 1.1, and not sign-off misses:
+`recover_second` passed it at each level it recorded. Open for release 1.1, and not sign-off misses:
 
-- The base must be rebuilt from commit d70cd31 or later, whose pins equal release 1.0's, and
-  released by `make signoff RELEASE=1` from a clean checkout after a recording run.
-- The `clk` register skew is 53.8 ps at SS extracted against the 50 ps of the target: each ECO
-  round's tree balance is placed on estimates, and its delay buffers come out later once routed.
-- `pnc_eco2` keeps 1.3 ps of setup (flow report) on `u_axil/request_write` to
-  `u_regs/response_data[4]`, against the base's 11.9 ps. Change 2's read OR2 adds 48 ps behind two
-  BUFx3 that carry the request north with 100 ps edges; the ECO rounds' 50 ps of extra margin on
-  the `aclk` to `clk` paths was about 12 ps short, and commit d70cd31 raises it to 65 ps for the
-  rebuilt base.
-- 26 hold buffers stand before macro inputs: the lane's ungated address, write and read registers
+- Release 1.1 is not yet made: `make signoff RELEASE=1` from a clean checkout of the recording
+  commit must answer SIGNOFF PASS at `pnc`, `pnc_eco1` and `pnc_eco2`.
+- 92 hold buffers stand before macro inputs: the lane's ungated address, write and read registers
   drive `ce_in`, `we_in` and `addr_in`, and the macro gate leads them by a few ps only (design
-  review R20). The port registers take 1,160 hold buffers for 983 registers.
-- The integration notes, the spare-cell map and the hand-off views are not yet regenerated for
-  release 1.1, and CI has not been run on the changed RTL.
+  review R20). The port registers take 1,082 hold buffers for 984 registers.
+- The `clk` skew meets its 50 ps at 48.2 ps, not the 40 ps aimed at: each ECO round's tree balance
+  is placed on estimates, and its delay buffers come out later once routed (design review R21).
 
 `runs/runs.rst` lists what has run.

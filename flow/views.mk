@@ -6,6 +6,7 @@ VIEWS_TCL := flow/views.tcl flow/common.tcl flow/settings.tcl
 VIEWS_THREADS ?= 4
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 MODEL_SDC := $(VIEWS_DIR)/timing_model.sdc
+VIEWS_STAMP := $(STAMPS)/views.hash
 
 .PHONY: views
 views: $(VIEWS_DIR)/pnc.lef $(VIEWS_DIR)/pnc.v $(VIEWS_DIR)/pnc.spef $(VIEWS_DIR)/pnc_slow.lib \
@@ -23,15 +24,23 @@ define run_view
 	echo "pnc: views_$(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
+# The final database's content, which the views follow
+# A revision's views are made with its final database taken as it stands (-o), since the
+# Makefile's rule for it would rebuild the revision through the base's stages; make then never
+# remade views on account of that database, and a revision routed again kept the views of its
+# earlier route. The views therefore depend on the hash of the database, which is built first.
+$(VIEWS_STAMP): FORCE | $(FINAL_DB)
+	$(call hash_stamp,$(FINAL_DB),views)
+
 # Abstract and netlist
-$(VIEWS_DIR)/pnc.lef: $(FINAL_DB) $(VIEWS_TCL)
+$(VIEWS_DIR)/pnc.lef: $(VIEWS_STAMP) $(VIEWS_TCL)
 	$(call run_view,lef,PNC_VIEW=lef)
 
-$(VIEWS_DIR)/pnc.v: $(FINAL_DB) $(VIEWS_TCL)
+$(VIEWS_DIR)/pnc.v: $(VIEWS_STAMP) $(VIEWS_TCL)
 	$(call run_view,netlist,PNC_VIEW=netlist)
 
 # Parasitics
-$(VIEWS_DIR)/pnc.spef: $(FINAL_DB) $(RCX_RULES) $(VIEWS_TCL)
+$(VIEWS_DIR)/pnc.spef: $(VIEWS_STAMP) $(RCX_RULES) $(VIEWS_TCL)
 	$(call run_view,spef,PNC_VIEW=spef)
 
 # Timing models, one session per corner
@@ -43,13 +52,13 @@ $(MODEL_SDC): $(SDC_FUNC)
 	  sed '/^set_driving_cell/d' $(SDC_FUNC); } > $@
 	@echo "pnc: wrote $@"
 
-$(VIEWS_DIR)/pnc_slow.lib $(VIEWS_DIR)/pnc_fast.lib: $(VIEWS_DIR)/pnc_%.lib: $(FINAL_DB) $(VIEWS_DIR)/pnc.spef \
+$(VIEWS_DIR)/pnc_slow.lib $(VIEWS_DIR)/pnc_fast.lib: $(VIEWS_DIR)/pnc_%.lib: $(VIEWS_STAMP) $(VIEWS_DIR)/pnc.spef \
   $(MODEL_SDC) $(VIEWS_TCL)
 	$(call run_view,lib_$*,PNC_VIEW=lib PNC_CORNER=$* PNC_SDC=$(MODEL_SDC))
 
 # Constraints of each mode on the layout
-$(VIEWS_DIR)/pnc_func.sdc: $(FINAL_DB) $(VIEWS_DIR)/pnc.spef $(SDC_FUNC) $(VIEWS_TCL)
+$(VIEWS_DIR)/pnc_func.sdc: $(VIEWS_STAMP) $(VIEWS_DIR)/pnc.spef $(SDC_FUNC) $(VIEWS_TCL)
 	$(call run_view,sdc_func,PNC_VIEW=sdc PNC_SDC=$(SDC_FUNC))
 
-$(VIEWS_DIR)/pnc_shift.sdc: $(FINAL_DB) $(VIEWS_DIR)/pnc.spef $(SDC_SHIFT) $(VIEWS_TCL)
+$(VIEWS_DIR)/pnc_shift.sdc: $(VIEWS_STAMP) $(VIEWS_DIR)/pnc.spef $(SDC_SHIFT) $(VIEWS_TCL)
 	$(call run_view,sdc_shift,PNC_VIEW=sdc PNC_SDC=$(SDC_SHIFT))

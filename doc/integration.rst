@@ -62,7 +62,8 @@ the reset synchronizers so that the reset ports reach every register in test.
 Release 1.1 at the chip top
 ---------------------------
 
-Release 1.1 takes the place of release 1.0 without a change at the chip top's pins: the outline
+Release 1.1 (commit 99ba33c, run ``release_second``, whose final databases and views equal those of
+run ``recover_second``) takes the place of release 1.0 without a change at the chip top's pins: the outline
 (341.28 x 170.64 um), every pin's name, layer and position (``make pins-check`` compares all 1,098
 signal pins of the LEF view with release 1.0's and finds them equal), both SDC files and the
 function are those of release 1.0. What changes for the chip top:
@@ -76,7 +77,7 @@ function are those of release 1.0. What changes for the chip top:
   (343.9 and 333.4 ps in release 1.0), so balance the chip's two roots to the new views.
 - Power. Sign-off reads 61.01 mW at TT on the workload (release 1.0: 85.85 mW): macros 39.35 mW
   (the specification's 37.0 mW, the macros' leakage and 1.2 mW of macro clock), clock 6.82,
-  sequential 8.59, combinational 6.25 and standard-cell leakage 1.24 mW.
+  sequential 8.59 and combinational 6.25 mW, of which 1.24 mW is the standard cells' leakage.
 - IR drop. 0.84% on VDD and 0.90% on VSS inside the block (release 1.0: 1.59% and 1.46%).
 
 Metal-only revisions

@@ -83,8 +83,9 @@ Sign-off figures
    * - power, TT, workload
      - 85.85 mW
    * - DRC
-     - 258 rules of the kit's deck, no marker; the GDS holds every wire, via, pin and cell of the
-       database
+     - 258 rules of the kit's deck, no marker in the rules that sign-off judges (its deck runs on a
+       sample of the die's windows, and leaves out markers in 18 rules that stock blocks break too);
+       the GDS holds every wire, via, pin and cell of the database
    * - LVS, routing, placement, grid, equivalence, gate-level simulation, coverage, mutants
      - pass
 

@@ -122,5 +122,5 @@ Both revisions then answered **SIGNOFF PASS** with 29 checks passed each (N/A: a
 levels, faults, record): ``pnc_eco1`` with +11.9 ps of setup and hold +14.6, +14.0 and +2.1 ps at
 SS, TT and FF; ``pnc_eco2`` with +1.3 ps of setup on ``u_axil/request_write`` to
 ``u_regs/response_data[4]`` and hold +14.5, +12.2 and +0.8 ps. Both passed ``equiv`` (6 of 6),
-``frozen`` (11 of 11), DRC (258 rules, no marker) and LVS. ``pnc_eco2`` keeps less setup than the
+``frozen`` (11 of 11), DRC (258 rules on 126 of 630 windows, no marker in the judged rules) and LVS. ``pnc_eco2`` keeps less setup than the
 base, against the target of release 1.1 (runs/recover_first.rst, causes above).

@@ -44,7 +44,7 @@ antenna, rebuilt, levels, faults, and record, which wrote the figures).
    figures: clock_skew_ns 0.048175, cell_area_um2 7830.8, placed_cells 57367, macro_power_mw 39.346
 
 Power parts at TT: clock 6.82 mW, sequential 8.59, combinational 6.25, macros 39.35 (the
-specification's 37.0, the macros' leakage 1.16 and their clock 1.19), standard-cell leakage 1.24.
+specification's 37.0, the macros' leakage 1.16 and their clock 1.19); the standard cells' leakage, 1.24 mW, is part of the first three.
 The own checks inside ``make signoff`` passed: scan shift 8 of 8 chains, four-state simulation,
 SLVT share, layout check (utilization 54.2%, spare cells 2.69%, farthest point 19.9 um), the pin
 check (1,098 of 1,098 pins equal to release 1.0's) and its bad input, the flow's extracted timing

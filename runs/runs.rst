@@ -163,9 +163,20 @@ uncertainty. A dash means the stage was not reached.
      - 0
      - +17.9 ps (SS), +6.7 ps (FF)
      - 0
-     - none (258 rules)
+     - deck passed (258 rules on 126 of 630 windows; 47,969 markers in 18 rules that stock blocks
+       break too are not judged)
+     - 7,830.8 um2 (sign-off), 57,367 cells; 61.01 mW
+   * - release_second
+     - 99ba33c
+     - release 1.1: ``make signoff RELEASE=1`` from a clean checkout, SIGNOFF PASS at all three levels
+     - +21.8 ps at each level
+     - 0
+     - +6.7 ps (FF) at each level
+     - 0
+     - deck passed at each level (258 rules on 126 of 630 windows; 47,969 markers in 18 rules that
+       stock blocks break too are not judged); XOR 0 of 33 layers per revision
      - 7,830.8 um2 (sign-off), 57,367 cells; 61.01 mW
 
 Records: ``synth_first.rst``, ``place_first.rst``, ``groute_first.rst``, ``route_first.rst``,
 ``close_first.rst``, ``clean_first.rst``, ``revisions_first.rst``, ``release_first.rst``, ``recover_first.rst``,
-``recover_second.rst``.
+``recover_second.rst``, ``release_second.rst``.

@@ -7,9 +7,18 @@ a phase for every sample and derotates it with one complex multiply per lane. Tw
 carry the transmit precoder's 384-bit bus across the block. The design is about 50,000 cells and
 nine SRAMs.
 
-![Routed pnc, M2 to M7 of the final GDS of the release run release_first](runs/release_first.png)
+![Routed pnc, M2 to M7 of the final GDS of the release run release_second](runs/release_second.png)
 
-**Release 1.0 is commit 0da0cbb: `pnc`, `pnc_eco1` and `pnc_eco2` are signed off.** `make signoff
+**Release 1.1 is commit 99ba33c: `pnc`, `pnc_eco1` and `pnc_eco2` are signed off.** `make signoff
+RELEASE=1` from a clean checkout with an empty build folder (run `release_second`,
+runs/release_second.rst) built the base to GDS and both metal-only revisions on its final database,
+and `signoff run --release` answered **SIGNOFF PASS** at each level (`pnc` 29 checks passed,
+`pnc_eco1` 30, `pnc_eco2` 30), its `record` check equal to the committed record at each level, every
+own check passed, and each revision's base-layer XOR shows no difference on any of the 33 layers
+below M1. Release 1.1 has release 1.0's function, constraints, outline and pins, at 61.01 mW in
+place of 85.85 mW; the section "Release 1.1" below gives both releases side by side.
+
+**Release 1.0 was commit 0da0cbb.** `make signoff
 RELEASE=1` in a fresh clone with an empty build folder (run `release_first`, runs/release_first.rst)
 built the base to GDS and both metal-only revisions on its final database, and `signoff run
 --release` answered **SIGNOFF PASS** at each level: `pnc` 29 checks passed, `pnc_eco1` 30 and
@@ -37,7 +46,7 @@ clock tree, pins and outline to the base's final database.
 | Hold buffers | under 5% of cells aimed at | 5,222 (8.7% of 60,001): 497 scan input, 1,479 function data, 1,050 port, 2,196 macro input | 0da0cbb, `release_first`, `make hold-report` |
 | Global route overflow | none | 0 on every layer | 0da0cbb, `release_first` |
 | Router violations | none | 0 after the clean-up stage (8 after the second ECO round) | 0da0cbb, `release_first` |
-| DRC of the final layout | the kit's deck | 258 rules, no marker | 0da0cbb, `release_first` sign-off (`drc`) |
+| DRC of the final layout | the kit's deck | 258 rules on 126 of the die's 630 windows, no marker in the judged rules (48,191 in 18 rules that stock blocks break too, not judged) | 0da0cbb, `release_first` sign-off (`drc`) |
 | LVS of the final layout | clean | clean | 0da0cbb, `release_first` sign-off |
 | Static IR drop per rail | at most 3% | VDD 1.59%, VSS 1.46% | 0da0cbb, `release_first` sign-off (`ir`) |
 | Power, TT, workload | recorded | 85.85 mW | 0da0cbb, `release_first` sign-off |
@@ -56,43 +65,47 @@ clock tree, pins and outline to the base's final database.
 | `pnc_eco1`: spare cells, nets rerouted, router violations | none left | 32 in 6 groups, 79, 0 | 0da0cbb, `release_first`, `make eco1-layout` |
 | `pnc_eco2`: spare cells, nets rerouted, router violations | none left | 58 in 13 groups, 136, 0 | 0da0cbb, `release_first`, `make eco2-layout` |
 | Revisions: scan shift through every chain | all 8 chains | 8 of 8 each | 0da0cbb, `release_first`, `make eco1-scan`, `make eco2-scan` |
-| Revisions: DRC and LVS of the final layouts | clean | clean (258 rules, no marker; LVS ok) | 0da0cbb, `release_first` sign-off |
+| Revisions: DRC and LVS of the final layouts | clean | clean in the judged rules (258 rules on 126 of 630 windows; LVS ok) | 0da0cbb, `release_first` sign-off |
 | CI (`make ci` through `.ci/run`, empty HOME) | 20 minutes aimed at | passes (10 passed) in 15.9 min from a fresh clone with an empty build folder | b646c03 |
 
-## Release 1.1 (under way)
+## Release 1.1
 
 Release 1.1 recovers power and area on the same function, constraints, outline and pins: each
 macro's clock is gated with its access enable, the `clk` tree is balanced across the gates and
 again on the extracted wires, repair keeps 10% inside each slew and capacitance limit, and every
 pin is placed from release 1.0's pin file. Run `recover_first` (runs/recover_first.rst, commit
-ab14300) decided the methods; its base had 181 moved pins. Run `recover_second`
-(runs/recover_second.rst) rebuilt the base at the design of commit f71148b, routed both revisions
-on it, and recorded the figures below with `make signoff` (runs/signoff.csv); `pnc_eco2` was routed
-again after commit 4c644d6 changed only its own mapping. The release itself is `make signoff
-RELEASE=1` from a clean checkout of the recording commit.
+ab14300) decided the methods. Run `recover_second` (runs/recover_second.rst) rebuilt the base in
+the working copy, found and fixed a setup miss of `pnc_eco2` (commit 4c644d6), and recorded the
+figures of all three levels (runs/signoff.csv, commit 99ba33c). Run `release_second`
+(runs/release_second.rst) is release 1.1: `make signoff RELEASE=1` at 99ba33c from a clean
+checkout, whose final databases, views and figures equal the recording run's.
 
 Release 1.0 stays buildable from its commit: in a clean clone, `git checkout 0da0cbb` and `make
 signoff RELEASE=1` with an empty `build/` rebuild it and compare it with its own record.
 
-| Figure | Release 1.1 target | Release 1.0 (0da0cbb, `release_first`) | `recover_second` (f71148b; `pnc_eco2` at 4c644d6) |
+| Figure | Release 1.1 target | Release 1.0 (0da0cbb, run `release_first`) | Release 1.1 (99ba33c, run `release_second`) |
 |---|---|---|---|
-| Sign-off verdict, `pnc` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (28 passed, record written) |
-| Power at TT on the workload | at most 65 mW | 85.85 mW | 61.01 mW: clock 6.82, sequential 8.59, combinational 6.25, macros 39.35, standard-cell leakage 1.24 |
+| Sign-off verdicts, `pnc`, `pnc_eco1`, `pnc_eco2` (`--release`) | SIGNOFF PASS | SIGNOFF PASS (29, 30, 30 passed) | SIGNOFF PASS (29, 30, 30 passed) |
+| Power at TT on the workload (sign-off) | at most 65 mW | 85.85 mW: clock 6.96, sequential 8.61, combinational 6.37, macros 63.92 (standard-cell leakage 1.24 is part of the first three) | 61.01 mW: clock 6.82, sequential 8.59, combinational 6.25, macros 39.35 (standard-cell leakage 1.24 is part of the first three) |
 | Macro clock power from the Liberty | at most 3 mW | 25.7 mW | 1.19 mW |
-| `clk` register skew at SS extracted | at most 50 ps, 40 aimed at | 114.1 ps | 48.2 ps (sign-off and flow); mean 365.0 ps, `aclk` mean 354.1 ps (skew 1.8 ps); macro clock pins 56 to 108 ps before the mean (tree stage) |
-| Hold buffers, share of standard cells | under 5% | 5,222 (8.7%) | 2,453 (4.3% of 57,367): 1,082 port, 905 function data, 374 scan input, 92 macro input |
-| Standard-cell area | below 8,065.6 um2 | 8,065.6 um2 | 7,830.8 um2 |
+| `clk` register skew at SS extracted | at most 50 ps, 40 aimed at | 114.1 ps | 48.2 ps (met; 40 not reached) |
+| `clk` and `aclk` mean latency at SS | - | 343.9 and 333.4 ps | 365.0 and 354.1 ps (`aclk` skew 1.8 ps); macro clock pins 56 to 108 ps before the `clk` mean at the tree stage |
+| Hold buffers, share of standard cells (`make hold-report`) | under 5% | 5,222 (8.7% of 60,001): 1,050 port, 1,479 function data, 497 scan input, 2,196 macro input | 2,453 (4.3% of 57,367): 1,082 port, 905 function data, 374 scan input, 92 macro input |
+| Standard-cell area (sign-off), cells | below 8,065.6 um2 | 8,065.6 um2, 60,001 cells | 7,830.8 um2, 57,367 cells |
 | Worst data slew | at least 5% inside | 315.9 of 320 ps | 287.0 of 320 ps (10.3% inside) |
 | Clock pin slew at TT | at most 60 ps | 31.1 ps | 31.2 ps |
 | Port registers from the mean, SS | within 47.1 ps | 42.5 ps | 12.4 ps |
-| Setup at SS; hold at SS, TT, FF | no negative slack | +10.8; +13.8, +16.5, +4.0 ps | +21.8; +17.9, +15.2, +6.7 ps |
+| `pnc`: setup at SS, TT, FF | no negative slack | +10.8 ps at SS | +21.8, +258.6, +314.3 ps |
+| `pnc`: hold at SS, TT, FF | no negative slack | +13.8, +16.5, +4.0 ps | +17.9, +15.2, +6.7 ps |
 | Hold at FF, flow's report and sign-off | both at least 0 | -8.3 and +4.0 ps | +6.7 and +6.7 ps |
 | Static IR drop, VDD and VSS | at most 3% | 1.59%, 1.46% | 0.84%, 0.90% |
 | Pins against release 1.0's LEF | all equal | | 1,098 of 1,098 equal (`make pins-check`) |
-| Sign-off verdict, `pnc_eco1` | SIGNOFF PASS, XOR clean, scan 8 of 8 | SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed), XOR 0 of 33 layers, scan 8 of 8 |
-| `pnc_eco1`: setup at SS; hold at SS, TT, FF | no negative slack, at least the base's setup | +10.7; +13.8, +16.5, +4.0 ps | +21.8; +18.2, +15.2, +6.7 ps; 33 spare cells, 82 nets, 0 router violations |
-| Sign-off verdict, `pnc_eco2` | SIGNOFF PASS, XOR clean, scan 8 of 8 | SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed), XOR 0 of 33 layers, scan 8 of 8 |
-| `pnc_eco2`: setup at SS; hold at SS, TT, FF | no negative slack, at least the base's setup | +5.4; +13.7, +16.5, +4.0 ps | +21.8 (the base's); +18.3, +15.2, +6.7 ps; 60 spare cells, 138 nets, 0 router violations |
+| `pnc_eco1`: setup at SS, TT, FF; hold at SS, TT, FF | no negative slack, setup at least the base's | +10.7 ps at SS; +13.8, +16.5, +4.0 ps | +21.8, +258.7, +313.4 ps; +18.2, +15.2, +6.7 ps |
+| `pnc_eco2`: setup at SS, TT, FF; hold at SS, TT, FF | no negative slack, setup at least the base's | +5.4 ps at SS; +13.7, +16.5, +4.0 ps | +21.8, +238.5, +313.2 ps; +18.3, +15.2, +6.7 ps |
+| Revisions: spare cells, nets rerouted, router violations | none left | 32 and 58 cells, 79 and 136 nets, 0 | 33 and 60 cells, 82 and 138 nets, 0 |
+| DRC of the final layouts (sign-off's deck) | pass | pass: 258 rules on 126 of 630 windows; 48,191 markers in 18 rules not judged | pass at each level: 258 rules on 126 of the die's 630 windows; 47,969 markers in 18 rules that stock blocks break too are not judged (sign-off's note) |
+| Revisions: XOR below M1, scan shift | no difference, 8 of 8 chains | 0 of 33 layers, 8 of 8, each | 0 of 33 layers, 8 of 8, each |
+| CI (`.ci/run`, empty HOME, fresh clone) | 20 minutes aimed at | 15.9 min (b646c03) | 16.3 min, 10 passed (99ba33c) |
 
 Two of the project's own checks stand in for targets that the sign-off command does not measure:
 `make check-final` (outline, utilization, keep-outs, pin sides, macro orientation, spare-cell area
@@ -162,11 +175,9 @@ sign-off tool. Nothing else is fetched.
 
 ## Open items
 
-Nothing stands in signoff/pending: release 1.0 passed sign-off at all three levels, and run
-`recover_second` passed it at each level it recorded. Open for release 1.1, and not sign-off misses:
+Nothing stands in signoff/pending: release 1.1 passed sign-off at all three levels. Open, and not
+sign-off misses:
 
-- Release 1.1 is not yet made: `make signoff RELEASE=1` from a clean checkout of the recording
-  commit must answer SIGNOFF PASS at `pnc`, `pnc_eco1` and `pnc_eco2`.
 - 92 hold buffers stand before macro inputs: the lane's ungated address, write and read registers
   drive `ce_in`, `we_in` and `addr_in`, and the macro gate leads them by a few ps only (design
   review R20). The port registers take 1,082 hold buffers for 984 registers.

@@ -63,11 +63,13 @@ foreach inst [$block getInsts] {
 free_scan_enable
 set kinds [dict create "scan input" 0 "function data" 0 "crossing" 0 "port" 0 "macro input" 0]
 set untimed 0
+set port_lengths [dict create]
 foreach item $sinks {
   lassign $item length chain_sinks first
   set sink [lindex $chain_sinks 0]
   if {[string match port:* $sink] || $first eq "port"} {
     dict incr kinds port $length
+    dict incr port_lengths $length
     continue
   }
   if {[string match */SI $sink]} {
@@ -96,6 +98,7 @@ foreach item $sinks {
     set kind "function data"
   }
   dict incr kinds $kind $length
+  if {$kind eq "port"} { dict incr port_lengths $length }
 }
 
 # Report
@@ -107,3 +110,5 @@ dict for {kind count} $kinds {
 if {$untimed} {
   utl::error FLW 50 "$untimed hold buffers feed endpoints with no timed path"
 }
+# Port chains by their length, since each port register should need one sized cell at the most
+puts "pnc: port hold chains by cells: [join [lmap length [lsort -integer [dict keys $port_lengths]] { format "%d with %d" [dict get $port_lengths $length] $length }] {, }]"

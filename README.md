@@ -180,7 +180,9 @@ sign-off misses:
 
 - 92 hold buffers stand before macro inputs: the lane's ungated address, write and read registers
   drive `ce_in`, `we_in` and `addr_in`, and the macro gate leads them by a few ps only (design
-  review R20). The port registers take 1,082 hold buffers for 984 registers.
+  review R20). The port registers take 1,082 hold buffers for 984 registers, in 930 chains of one
+  cell, 70 of two and 4 of three (`make hold-report` on the final database of run `recover_second`,
+  which equals run `release_second`'s), against one sized cell at the most.
 - The `clk` skew meets its 50 ps at 48.2 ps, not the 40 ps aimed at: each ECO round's tree balance
   is placed on estimates, and its delay buffers come out later once routed (design review R21).
 

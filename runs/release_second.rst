@@ -99,3 +99,31 @@ The working copy's hand-off views of ``pnc_eco2`` were those of its first route:
 are made with its final database taken as it stands (``make -o``), and make then never remade them
 once the revision was routed again. The release clone built them once, from the final routes, so
 the release's views are right; the views now follow the hash of the final database.
+
+Port hold chains
+----------------
+
+``make hold-report`` (commit 6f8520f) counts the 1,082 port hold buffers of this database in 930
+chains of one cell, 70 of two and 4 of three. A path read by hand at FF on the release database,
+with both corners loaded as the flow's repair has them, shows why a chain of three stands where one
+cell would do:
+
+.. code-block:: text
+
+   Startpoint: s_axis_tdata[78] (input port clocked by clk)   Endpoint: u_ingest/port_data[78]$_DFF_P_
+                                207.12 ^ u_lane0/gen_slot[2].slot_data[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                   0.00  207.12 v input external delay
+   0.84    5.02   10.38  218.41 v hold9716/Y (BUFx2_ASAP7_75t_L)
+   0.60   12.48   33.70  252.12 v hold8559/Y (HB4xp67_ASAP7_75t_L)
+   0.56    4.67   11.50  263.62 v hold9717/Y (BUFx2_ASAP7_75t_L)
+   1.97    7.92   11.17  274.79 v input519/Y (BUFx2_ASAP7_75t_L)
+          10.84    0.55  240.51 ^ u_ingest/port_data[78]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                          22.20   slack (MET)
+
+The input delay counts from the reference register that the constraints take at the mean clock
+arrival; in a session with both corners, that register is chosen at the slow corner, and at FF it
+arrives 18 ps before the fast corner's mean (225.5 ps) and 33 ps before this port register. The
+repair pads that gap with margin, and the ECO rounds' tree balance later moves the port registers,
+so the chain keeps 22 ps more than it needs. Sign-off, one corner a session, reads +6.7 ps at FF.
+Repairing port hold against each corner's own mean, or taking the chains down by the slack that
+they keep, is open; both change the base and need a new release.

@@ -184,8 +184,8 @@ sign-off misses:
   cell, 70 of two and 4 of three (`make hold-report` on the final database of run `recover_second`,
   which equals run `release_second`'s), against one sized cell at the most. One path read by hand
   shows the cause (runs/release_second.rst): the flow repairs port hold against a reference
-  register chosen at the slow corner, which at FF arrives 33 ps before the port register, and the
-  chain keeps 22 ps more than it needs.
+  register chosen at the slow corner, which at FF arrives 33 ps before the port register; that
+  chain keeps 22 ps more than it needs, for a reason not yet traced.
 - The `clk` skew meets its 50 ps at 48.2 ps, not the 40 ps aimed at: each ECO round's tree balance
   is placed on estimates, and its delay buffers come out later once routed (design review R21).
 

@@ -123,9 +123,10 @@ cell would do:
 The input delay counts from the reference register that the constraints take at the mean clock
 arrival; in a session with both corners, that register is chosen at the slow corner, and at FF it
 arrives 18 ps before the fast corner's mean (225.5 ps) and 33 ps before this port register. The
-repair pads that gap with the flow's hold margin. Why the chain keeps 22 ps more than it needs was
-not traced further; the ECO rounds' tree balance, which moves clock arrivals after the repair, is
-one candidate. Sign-off, one corner a session, reads its worst hold at FF as +6.7 ps, on a scan
+repair pads that gap with the flow's hold margin of 10 ps (flow/settings.tcl); the kit's largest
+delay cell, HB4xp67, gives 33.7 ps here, so 33 ps and the margin take it and two BUFx2, 55 ps in
+all. That accounts for 10 ps of the 22 ps that the chain keeps; the rest was not traced further
+(the ECO rounds' tree balance, which moves clock arrivals after the repair, is one candidate). Sign-off, one corner a session, reads its worst hold at FF as +6.7 ps, on a scan
 input.
 Repairing port hold against each corner's own mean, or taking the chains down by the slack that
 they keep, is open; both change the base and need a new release.

@@ -184,8 +184,9 @@ sign-off misses:
   cell, 70 of two and 4 of three (`make hold-report` on the final database of run `recover_second`,
   which equals run `release_second`'s), against one sized cell at the most. One path read by hand
   shows the cause (runs/release_second.rst): the flow repairs port hold against a reference
-  register chosen at the slow corner, which at FF arrives 33 ps before the port register; that
-  chain keeps 22 ps more than it needs, for a reason not yet traced.
+  register chosen at the slow corner, which at FF arrives 33 ps before the port register, and with
+  the 10 ps hold margin that is more than the kit's largest delay cell (HB4xp67, 33.7 ps there)
+  gives; that chain keeps 22 ps more than it needs, 10 ps of it the margin.
 - The `clk` skew meets its 50 ps at 48.2 ps, not the 40 ps aimed at: each ECO round's tree balance
   is placed on estimates, and its delay buffers come out later once routed (design review R21).
 

@@ -118,7 +118,7 @@ $(OUT)/4_place.odb: $(STAMPS)/place.hash
 CORNERS_TCL := flow/corners.tcl
 cts: $(OUT)/5_cts.odb
 $(STAMPS)/cts.hash: $(OUT)/4_place.odb FORCE
-	$(call hash_stamp,$(OUT)/4_place.odb $(OUT)/scan_chains.txt flow/cts.tcl flow/tree_balance.tcl flow/port_skew.tcl flow/scan_order.tcl $(CORNERS_TCL) $(COMMON))
+	$(call hash_stamp,$(OUT)/4_place.odb $(OUT)/scan_chains.txt flow/cts.tcl flow/tree_balance.tcl flow/port_skew.tcl flow/port_hold.tcl flow/scan_order.tcl $(CORNERS_TCL) $(COMMON))
 $(OUT)/5_cts.odb: $(STAMPS)/cts.hash
 	$(call run_stage,cts,5_cts)
 	@grep "^pnc: 5_cts " $(OUT)/logs/5_cts.log

@@ -203,6 +203,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 free_scan_enable
 set hold_cells [get_lib_cells $hold_buffer_cells]
 unset_dont_use $hold_cells
+source $flow_dir/port_hold.tcl
+puts "pnc: 5_cts input ports by hold sizing: [size_port_hold $hold_margin $setup_margin]"
+estimate_parasitics -placement
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25 -verbose} message]} {
   puts "pnc: hold repair stopped: $message"
 }

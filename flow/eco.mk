@@ -1,7 +1,7 @@
 # pnc timing ECO on the routed database
 
 .PHONY: eco
-ECO_TCL := flow/eco.tcl flow/eco_common.tcl flow/port_skew.tcl flow/tree_balance.tcl $(CORNERS_TCL) $(COMMON)
+ECO_TCL := flow/eco.tcl flow/eco_common.tcl flow/port_skew.tcl flow/port_hold.tcl flow/tree_balance.tcl $(CORNERS_TCL) $(COMMON)
 ECO_THREADS ?=
 eco: $(OUT)/7_eco.odb
 

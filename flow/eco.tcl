@@ -147,6 +147,8 @@ step_done $round repair_setup
 # mends the few port inputs that the first leaves short.
 set eco_hold_margin 10
 free_scan_enable
+source $flow_dir/port_hold.tcl
+puts "pnc: $round input ports by hold sizing: [size_port_hold $eco_hold_margin $eco_setup_margin 0]"
 foreach mode {shift functional} {
   if {[catch {repair_timing_estimated -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 -verbose} message]} {
     puts "pnc: $round $mode hold repair stopped: $message"

@@ -112,3 +112,35 @@ if {$untimed} {
 }
 # Port chains by their length, since each port register should need one sized cell at the most
 puts "pnc: port hold chains by cells: [join [lmap length [lsort -integer [dict keys $port_lengths]] { format "%d with %d" [dict get $port_lengths $length] $length }] {, }]"
+
+# Input ports by the delay cells between the port and its register
+# A chain above counts a run of hold cells, and the port's input buffer splits such a run in two,
+# so each input port's way is followed here: its hold cells, and its input buffer where that is
+# sized as a delay cell (flow/port_hold.tcl).
+source $flow_dir/port_hold.tcl
+set by_count [dict create]
+set by_holds [dict create]
+set sized_buffers 0
+set fanning 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk aclk rst_n aresetn scan_en test_mode}} continue
+  set chain [port_chain $bterm]
+  if {$chain eq ""} { incr fanning; continue }
+  set holds 0
+  set count 0
+  foreach inst [lindex $chain 0] {
+    if {[is_hold_cell $inst]} { incr holds; incr count }
+    if {[is_port_input_buffer $inst] && [string match HB* [[$inst getMaster] getName]]} {
+      incr count
+      incr sized_buffers
+    }
+  }
+  dict incr by_holds $holds
+  dict incr by_count $count
+}
+proc histogram {counts} {
+  join [lmap count [lsort -integer [dict keys $counts]] { format "%d with %d" [dict get $counts $count] $count }] {, }
+}
+puts "pnc: input ports by hold cells before their register: [histogram $by_holds]; $fanning ports fan out or end elsewhere than at a register and are not counted"
+puts "pnc: input ports by delay cells, hold cells and an input buffer sized as one: [histogram $by_count]"
+puts "pnc: input buffers sized as delay cells: $sized_buffers"

@@ -93,9 +93,11 @@ set signal_wire_capacitance 0.153139
 # Clock trees and hold
 # Register leaf groups are balanced to within leaf_band of the mean clk arrival at the slow corner,
 # and each macro clock gate climbs the tree until its macro's inputs have macro_hold_target of
-# hold slack at the fast corner.
+# hold slack at the fast corner. The target is twice the hold margin, since the tree balance and
+# extraction after this move the macro clocks by several ps (run recover_second: 71 macro input
+# hold buffers at the tree stage with a target of 10 ps, 92 in the final database).
 set leaf_band 18.0
-set macro_hold_target 10.0
+set macro_hold_target 20.0
 set hold_margin 10
 set hold_buffer_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 

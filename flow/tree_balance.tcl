@@ -180,10 +180,13 @@ proc place_macro_gates {pairs hold_target setup_floor {max_level 4}} {
       lassign [macro_slacks $gate $macro] hold setup
       set level [dict get $levels $name]
       set chain [dict get $chains $name]
-      if {$hold >= $hold_target || $level + 1 >= [llength $chain]} {
+      # A gate that meets its target is read again on each pass, since a later gate's move onto a
+      # shared net slows that net and can take the first gate's macro below the target again.
+      if {$level + 1 >= [llength $chain]} {
         lappend settled $name
         continue
       }
+      if {$hold >= $hold_target} continue
       # one level higher must keep the setup floor, which the next pass checks
       if {$setup < $setup_floor} { lappend settled $name; continue }
       set clock_pin [$gate findITerm CLK]

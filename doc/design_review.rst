@@ -204,10 +204,13 @@ clock power gated).
        input hold at FF by up to 1.5 ps where the tree stage had shown 10.7 ps or more
      - serious
      - the ECO rounds repair them on the extracted wires (26 hold buffers before macro inputs in run
-       ``recover_first`` and 92 in run ``recover_second``, from 2,196 in release 1.0); hanging those
-       registers and the macro gate on one branch is open
-     - ``make hold-report`` on the final databases of runs ``recover_first`` and
-       ``recover_second``; sign-off's hold check
+       ``recover_first`` and 92 in run ``recover_second``, from 2,196 in release 1.0). Run
+       ``recover_third`` reads each gate again on every pass and raises its target to 20 ps: no
+       buffer before a macro input, but the macros of lanes 0, 1 and 3 are then clocked 20 to 40 ps
+       earlier and 253 hold cells stand after macro outputs, before the read registers. A gate
+       placement that also reads the read path's hold is open
+     - ``make hold-report`` on the final databases of runs ``recover_first``, ``recover_second``
+       and ``recover_third`` (runs/recover_third.rst); sign-off's hold check
    * - R21
      - The tree stage measured 36.6 ps of skew on placement estimates, but the sparse gate trees came
        out late on their routed wires (lane 2's slots 54 ps after the mean) and the skew read

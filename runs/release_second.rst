@@ -130,3 +130,12 @@ all. That accounts for 10 ps of the 22 ps that the chain keeps; the rest was not
 input.
 Repairing port hold against each corner's own mean, or taking the chains down by the slack that
 they keep, is open; both change the base and need a new release.
+
+Corrected after the run (runs/ports_first.rst): the reading above is wrong on two counts. The
+chain count splits each port's cells at its input buffer; followed port by port, 408 of 493 input
+ports carry two hold cells and 58 carry three. And the reference register is not chosen at the
+slow corner: with the parasitics read before the constraints, the chosen register lies within
+0.7 ps of each corner's mean, and the 18 ps above is its early arrival under the constraints'
+5% derate, which sign-off applies in the same way. The need at FF is the derate gap between the
+reference's early and the port register's late arrival (about 32 ps), the uncertainty, the hold
+time and the margin, less the port's own path: about 42 ps, more than one HB4xp67 gives.

@@ -177,6 +177,27 @@ uncertainty. A dash means the stage was not reached.
        stock blocks break too are not judged); XOR 0 of 33 layers per revision
      - 7,830.8 um2 (sign-off), 57,367 cells; 61.01 mW
 
+   * - ports_first
+     - 9fcc15e
+     - five tree-stage trials of input-port hold sizing and macro gate placement on release 1.1's
+       placement (runs/ports_first.rst)
+     - +20.1 ps (tree stage)
+     - 0
+     - +16.1 ps (SS), +9.9 ps (FF), tree stage
+     - -
+     - -
+     - 1,311 hold buffers at the tree stage (1,825 in release 1.1's)
+   * - recover_third
+     - 9fcc15e
+     - the base rebuilt on ``ports_first``'s choices, both revisions on it, every level recorded by
+       ``make signoff`` (SIGNOFF PASS at all three); not released
+     - +21.1 ps at each level
+     - 0
+     - +20.9 ps (SS), +5.9 ps (FF)
+     - 0
+     - deck passed at each level; XOR 0 of 33 layers per revision
+     - 7,824.8 um2 (sign-off), 57,239 cells; 60.86 mW; 2,331 hold buffers
+
 Records: ``synth_first.rst``, ``place_first.rst``, ``groute_first.rst``, ``route_first.rst``,
 ``close_first.rst``, ``clean_first.rst``, ``revisions_first.rst``, ``release_first.rst``, ``recover_first.rst``,
-``recover_second.rst``, ``release_second.rst``.
+``recover_second.rst``, ``release_second.rst``, ``ports_first.rst``, ``recover_third.rst``.

@@ -113,6 +113,26 @@ and reach, routing layers and the grid's M7 straps) and `make slvt-final`. Both 
 database in `make signoff`, with the scan shift, the four-state simulation, the flow's extracted
 timing (`make sta-extracted`) and the hold buffer report (`make hold-report`).
 
+### After release 1.1
+
+Run `recover_third` (runs/recover_third.rst, commit 9fcc15e) rebuilt the base with each input
+port's hold taken by its input buffer, sized as a delay cell, and one hold cell at most, and with
+the macro clock gates placed for 20 ps of macro input hold (run `ports_first`, runs/ports_first.rst,
+judged the choices at the tree stage). `make signoff` recorded it at all three levels in
+runs/signoff.csv: SIGNOFF PASS (28, 29, 29 passed). It is not a release; release 1.1 stays 99ba33c.
+
+| Figure | Release 1.1 (99ba33c, `release_second`) | Run `recover_third` (9fcc15e, recorded) |
+|---|---|---|
+| Power at TT, workload | 61.01 mW | 60.86 mW: clock 6.81, sequential 8.59, combinational 6.12, macros 39.35 |
+| Standard-cell area, cells | 7,830.8 um2, 57,367 | 7,824.8 um2, 57,239 |
+| Hold buffers (`make hold-report`) | 2,453 (4.3%): port 1,082, function 905, scan 374, macro input 92 | 2,331 (4.1%): port 715, function 1,228 (253 of them after macro outputs), scan 388, macro input 0 |
+| Input ports by hold cells before their register | 2 with 0, 25 with 1, 408 with 2, 58 with 3 | 21 with 0, 295 with 1, 175 with 2, 2 with 3; 485 input buffers sized as delay cells |
+| `clk` skew at SS extracted (sign-off) | 48.2 ps | 48.7 ps |
+| `pnc` setup at SS, TT, FF; hold at SS, TT, FF | +21.8, +258.6, +314.3; +17.9, +15.2, +6.7 ps | +21.1, +235.5, +291.9; +20.9, +15.3, +5.9 ps |
+| `pnc_eco1`, `pnc_eco2` setup at SS; hold at FF | +21.8, +21.8; +6.7, +6.7 ps | +21.1, +21.1; +5.9, +6.0 ps |
+| Static IR drop, VDD and VSS | 0.84%, 0.90% | 1.19%, 1.00% |
+| Revisions: spares, nets; XOR; scan shift | 33 and 60, 82 and 138; 0 of 33; 8 of 8 | the same |
+
 ## RTL freeze
 
 The RTL was frozen at the content of commit 2c7d1ba. From there an RTL change needs a reason from a
@@ -144,7 +164,7 @@ sign-off tool. Nothing else is fetched.
 | `make views` | the hand-off views in `build/pnc/views/`: LEF, Liberty at SS and FF, SPEF, SDC of both modes, netlist |
 | `make grid-check` | the power grid alone, filled and streamed, through the kit's DRC deck |
 | `make calibrate-rc` | fits the placement wire model to a routed run's SPEF and compares the two |
-| `make sta-extracted`, `make hold-report` | the final database's timing on its SPEF per mode and corner, and the hold buffers by endpoint kind |
+| `make sta-extracted`, `make hold-report` | the final database's timing on its SPEF per mode and corner, and the hold buffers by endpoint kind and on each input port's way to its register |
 | `make xor`, `make spare-map`, `make handoff` | the base-layer XOR of a revision against the base, the spare-cell map (doc/spare_map.rst), and the hand-off package; each has a `-bad` target that must fail |
 | `make eco1-bench`, `make eco2-bench` | the patched benches of the metal-only revisions |
 | `make eco1-layout`, `make eco2-layout`, `make eco1-scan`, `make eco2-scan` | a revision's layout on the base's final database (flow/eco1.tcl, flow/eco2.tcl), and the scan shift through its chains |
@@ -178,16 +198,24 @@ sign-off tool. Nothing else is fetched.
 Nothing stands in signoff/pending: release 1.1 passed sign-off at all three levels. Open, and not
 sign-off misses:
 
-- 92 hold buffers stand before macro inputs: the lane's ungated address, write and read registers
-  drive `ce_in`, `we_in` and `addr_in`, and the macro gate leads them by a few ps only (design
-  review R20). The port registers take 1,082 hold buffers for 984 registers, in 930 chains of one
-  cell, 70 of two and 4 of three (`make hold-report` on the final database of run `recover_second`,
-  which equals run `release_second`'s), against one sized cell at the most. One path read by hand
-  shows the cause (runs/release_second.rst): the flow repairs port hold against a reference
-  register chosen at the slow corner, which at FF arrives 33 ps before the port register, and with
-  the 10 ps hold margin that is more than the kit's largest delay cell (HB4xp67, 33.7 ps there)
-  gives; that chain keeps 22 ps more than it needs, 10 ps of it the margin.
-- The `clk` skew meets its 50 ps at 48.2 ps, not the 40 ps aimed at: each ECO round's tree balance
-  is placed on estimates, and its delay buffers come out later once routed (design review R21).
+- Input-port hold (release 1.1's plan: one sized delay cell a port). The need at FF is the
+  constraints' 5% derate gap between the reference register's early and the port register's late
+  clock arrival (about 32 ps at the mean), the uncertainty, the hold time and the 10 ps margin, less
+  the port's own path: about 42 ps, up to 60, above the 28 to 34 ps of the kit's largest LVT delay
+  cell (runs/ports_first.rst; the earlier reading in runs/release_second.rst, a reference chosen at
+  the slow corner, was wrong and is corrected there). Release 1.1 has 408 of 493 input ports with
+  two hold cells and 58 with three; run `recover_third` has 295 with one beside an input buffer
+  sized as a delay cell, 175 with two and 2 with three, the second cell from the ECO rounds, whose
+  repair may only add plain buffers. The kit's RVT delay cells were not tried.
+- Macro hold. Release 1.1 has 92 hold buffers before macro inputs (the lanes' ungated address,
+  write and read registers drive `ce_in`, `we_in` and `addr_in`, design review R20). Run
+  `recover_third` places the macro gates for 20 ps of input hold and has none there, but clocks the
+  macros of lanes 0, 1 and 3 20 to 40 ps earlier, and 253 hold cells then stand after macro
+  outputs; a gate placement that also reads the read path's hold is open.
+- The `clk` skew meets its 50 ps at 48.2 ps (48.7 in run `recover_third`), not the 40 ps aimed
+  at: each ECO round's tree balance is placed on estimates, and its delay buffers come out later
+  once routed (design review R21).
+- The next release needs the integration notes to state the ports' changed input capacitance
+  (runs/recover_third.rst) and `make signoff RELEASE=1` from a clean checkout.
 
 `runs/runs.rst` lists what has run.

@@ -10,6 +10,9 @@ Synthesis, floorplan and placement equal release 1.1's (4_place.odb byte for byt
 equals trial 5 of ``ports_first``. This run is recorded, not released: release 1.1 stays commit
 99ba33c (run ``release_second``).
 
+.. image:: recover_third.png
+   :alt: M2 to M7 of the final GDS of run recover_third, drawn by make picture-gds
+
 The base, from the flow's own reports
 -------------------------------------
 

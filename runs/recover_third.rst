@@ -137,3 +137,30 @@ of it after their outputs. The record moved by far less than the release's 2% ba
 timing view's input capacitance (first cell and routed wire) moved by -0.6 to +1.4 fF on the data
 ports and by up to 8.4 fF on the scan inputs (``scan_in[2]`` 15.5 to 7.1 fF), compared by hand
 between the two runs' views; the integration notes of a next release must state it.
+
+Comparison run ``ports_second``: port sizing without the macro gate change
+--------------------------------------------------------------------------
+
+To split the two changes, the base was built once more in a clone at commit 9fcc15e with
+flow/settings.tcl and flow/tree_balance.tcl taken back to their content at 99ba33c (macro gate
+target 10 ps, settled once met), from release 1.1's placement through routing, and signed off
+alone (``signoff run signoff/pnc.toml``, no ``--record``, no revisions): **SIGNOFF PASS**, 28
+passed.
+
+.. code-block:: text
+
+   pnc: 7_clean slow setup WNS 21.1 ps TNS 0.0 ps, hold WNS 19.4 ps
+   pnc: 7_clean fast setup WNS 287.9 ps TNS 0.0 ps, hold WNS 8.8 ps
+   pnc: 7_clean clk slow latency min 333.0 mean 365.1 max 393.9 ps, skew 60.9 ps, 984 port registers within 31.9 ps (worst m_axis_tdata[84]$_DFF_P_/CLK)
+   pnc: 2119 hold buffers in 2063 chains, 3.7% of 57029 standard cells
+   pnc: hold buffers before scan input 385, function data 923, port 725, macro input 86
+   pnc: input ports by hold cells before their register: 21 with 0, 284 with 1, 187 with 2, 1 with 3
+   sign-off: cell_area_um2 7805.5, power_mw 60.866, setup_slack_ns 0.021101, hold_slack_ns 0.008842,
+             clock_skew_ns 0.060897, port_skew_ns 0.031939, ir_drop_pct 0.904
+
+Without the macro change the hold buffers fall to 2,119 and the area to 7,805.5 um2, but the
+``clk`` skew reads 60.9 ps, over the 50 ps target that release 1.1 and ``recover_third`` meet: the
+ECO rounds left a port register 31.9 ps before the mean (inside sign-off's 47 ps port band, and
+beyond the reach of their tree balance). So neither variant is the next release as it stands: the
+macro gates must read their read paths' hold, and the skew depends on the ECO rounds' balance on
+each new placement (design review R21).

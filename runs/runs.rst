@@ -197,6 +197,16 @@ uncertainty. A dash means the stage was not reached.
      - 0
      - deck passed at each level; XOR 0 of 33 layers per revision
      - 7,824.8 um2 (sign-off), 57,239 cells; 60.86 mW; 2,331 hold buffers
+   * - ports_second
+     - 9fcc15e with flow/settings.tcl and flow/tree_balance.tcl as at 99ba33c
+     - the base alone through routing in a clone, ``pnc`` signed off (SIGNOFF PASS, no record);
+       skew 60.9 ps misses 50 (runs/recover_third.rst)
+     - +21.1 ps
+     - 0
+     - +19.4 ps (SS), +8.8 ps (FF)
+     - 0
+     - deck passed
+     - 7,805.5 um2 (sign-off), 57,029 cells; 60.87 mW; 2,119 hold buffers
 
 Records: ``synth_first.rst``, ``place_first.rst``, ``groute_first.rst``, ``route_first.rst``,
 ``close_first.rst``, ``clean_first.rst``, ``revisions_first.rst``, ``release_first.rst``, ``recover_first.rst``,

@@ -211,7 +211,9 @@ sign-off misses:
   write and read registers drive `ce_in`, `we_in` and `addr_in`, design review R20). Run
   `recover_third` places the macro gates for 20 ps of input hold and has none there, but clocks the
   macros of lanes 0, 1 and 3 20 to 40 ps earlier, and 253 hold cells then stand after macro
-  outputs; a gate placement that also reads the read path's hold is open.
+  outputs; a gate placement that also reads the read path's hold is open. Built without the macro
+  gate change (run `ports_second`, runs/recover_third.rst) the base signs off with 2,119 hold
+  buffers and 7,805.5 um2, but its `clk` skew reads 60.9 ps, over the 50 ps target.
 - The `clk` skew meets its 50 ps at 48.2 ps (48.7 in run `recover_third`), not the 40 ps aimed
   at: each ECO round's tree balance is placed on estimates, and its delay buffers come out later
   once routed (design review R21).

@@ -61,8 +61,13 @@ set_output_delay {*}$axi_arrival -max 1000 [get_ports {s_axil_*} -filter "direct
 set_output_delay {*}$axi_arrival -min 0 [get_ports {s_axil_*} -filter "direction == output"]
 
 # Resets
-# rst_n and aresetn only clear the first two flops of their synchronizers, so their assertion is
-# asynchronous and has no hold requirement. The bound keeps each port close to its synchronizer.
+# rst_n and aresetn clear the two flops of their synchronizers asynchronously, so a synchronized
+# reset rises at no fixed phase of its clock. Only registers of its own domain that it clears take it
+# as it stands, and an edge that misses it clears them at the next. The other domain and the
+# register handshake take its registered copy, which changes at clock edges and is timed as any
+# register. The release leaves the second synchronizer flop at a clock edge and is timed from it.
+# The assertion has no hold requirement, and the bound keeps its delay from each port to every
+# register that it reaches within half a clk cycle.
 set_max_delay 470 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 470 -ignore_clock_latency -from [get_ports aresetn]

@@ -58,8 +58,8 @@ set_false_path -hold -to $functional_outputs
 
 # Resets
 # With test_mode at 1 the synchronizers are bypassed and rst_n and aresetn drive the synchronized
-# resets directly. The tester holds them still during shift, so they are bounded like the scan
-# inputs and have no hold requirement.
+# resets and their registered copies directly. The tester holds them still during shift, so they are
+# bounded like the scan inputs and have no hold requirement.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports aresetn]

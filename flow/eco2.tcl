@@ -81,7 +81,7 @@ proc spare_near {point master} {
 
 # Change 2, late-phase flag in STATUS bit 4
 # The flag is a free spare flop on a clk leaf, already in its scan chain, so only its D and its
-# output are wired: late_phase <= ~core_reset & (late_phase & ~clear | hold != 0), and the read of
+# output are wired: late_phase <= ~core_reset_copy & (late_phase & ~clear | hold != 0), and the read of
 # STATUS ORs the flag into response_data[4].
 # The hold nets and the clear decode have no load in the base and arrive late, while the flag's
 # own output has most of a cycle to reach the register read. So the flop is taken nearest to the
@@ -115,13 +115,14 @@ proc change_2 {} {
   puts [format "pnc: change 2 flag is %s on %s, %.1f um from the hold and clear drivers and %.1f um from response_data\[4\]" \
     [$flop getName] [[[$flop findITerm CLK] getNet] getName] $distance $way]
 
-  # Set by any lane's hold, cleared by a write of one, reset by core_reset
+  # Set by any lane's hold, cleared by a write of one, reset by core_reset_copy, the registered copy
+  # of the core's reset that resets the register block
   # The clear decode arrives last, so it passes one gate on its way to D:
-  # D = ~(set_n & (keep_n | clear)), where set_n = ~(any hold & ~core_reset) and
-  # keep_n = ~(flag & ~core_reset), built from the early nets.
+  # D = ~(set_n & (keep_n | clear)), where set_n = ~(any hold & ~core_reset_copy) and
+  # keep_n = ~(flag & ~core_reset_copy), built from the early nets.
   set near [list $flop]
-  set reset [nearest_copy [named_net core_reset] [centre $flop]]
-  puts "pnc: change 2 takes core_reset from [plain [$reset getName]]"
+  set reset [nearest_copy [named_net core_reset_copy] [centre $flop]]
+  puts "pnc: change 2 takes core_reset_copy from [plain [$reset getName]]"
   # The hold nets come from the four lanes' interpolators and have no load in the base, so one
   # whose driver lies more than twice the spare reach from the flop gets a spare buffer beside
   # its driver to drive the way.
@@ -149,7 +150,7 @@ proc change_2 {} {
   lappend ::spares_used [list [$flop getName] [[$flop getMaster] getName] FLOP [$next getName] [format %.1f $distance]]
 
   # Read: a pending read of register 3 ORs the flag into bit 4
-  # The decode follows the register read: pending = (request_toggle != response_toggle) & ~axi_reset,
+  # The decode follows the register read: pending = (request_toggle != response_toggle) & ~axi_reset_copy,
   # then no write, address bits 9 to 2 low and bits 1 and 0 high.
   # A long way to the read takes a buffer beside the flop and repeaters along the way, one each
   # repeat_step, so that the slew stays within its limit
@@ -168,7 +169,7 @@ proc change_2 {} {
   set address [lmap bit {0 1 2 3 4 5 6 7 8 9} { nearest_copy [named_net "request_address\[$bit\]"] $point 1 }]
   set toggles [lmap name {request_toggle response_toggle} { nearest_copy [named_net $name] $point 1 }]
   set pending [make_gate XOR2 $toggles eco2_read_toggle $near]
-  set read [make_gate NOR2 [lmap name {request_write axi_reset} { nearest_copy [named_net $name] $point 1 }] eco2_read_plain $near]
+  set read [make_gate NOR2 [lmap name {request_write axi_reset_copy} { nearest_copy [named_net $name] $point 1 }] eco2_read_plain $near]
   set high_98 [make_gate NOR2 [lrange $address 8 9] eco2_read_a98 $near]
   set high_76 [make_gate NOR2 [lrange $address 6 7] eco2_read_a76 $near]
   set high_54 [make_gate NOR2 [lrange $address 4 5] eco2_read_a54 $near]

@@ -51,6 +51,8 @@ module pnc #(
 
   logic        core_reset;
   logic        axi_reset;
+  logic        core_reset_copy;
+  logic        axi_reset_copy;
 
   logic        in_valid;
   logic        in_start;
@@ -144,6 +146,21 @@ module pnc #(
     .reset_n_in (aresetn),
     .test_mode  (test_mode),
     .reset_out  (axi_reset)
+  );
+
+  // Registered copies, taken by the registers of the other domain and by the register handshake
+  pnc_reset_copy u_core_reset_copy (
+    .clk       (clk),
+    .reset_in  (core_reset),
+    .test_mode (test_mode),
+    .reset_out (core_reset_copy)
+  );
+
+  pnc_reset_copy u_axi_reset_copy (
+    .clk       (aclk),
+    .reset_in  (axi_reset),
+    .test_mode (test_mode),
+    .reset_out (axi_reset_copy)
   );
 
   // sample input and buffer control
@@ -539,7 +556,8 @@ module pnc #(
   pnc_axil u_axil (
     .aclk            (aclk),
     .axi_reset       (axi_reset),
-    .core_reset      (core_reset),
+    .axi_reset_copy  (axi_reset_copy),
+    .core_reset      (core_reset_copy),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),
     .s_axil_awaddr   (s_axil_awaddr[11:2]),
@@ -568,8 +586,8 @@ module pnc #(
 
   pnc_regs u_regs (
     .clk             (clk),
-    .core_reset      (core_reset),
-    .axi_reset       (axi_reset),
+    .core_reset      (core_reset_copy),
+    .axi_reset       (axi_reset_copy),
     .test_enable     (scan_en),
     .request_toggle  (request_toggle),
     .request_write   (request_write),

@@ -1,7 +1,12 @@
 // AXI4-Lite slave protocol
+// axi_reset is this domain's synchronized reset and clears the channel and response registers.
+// axi_reset_copy is its registered copy, which also resets the register side of the handshake, so
+// the request toggle returns to zero only after the register side has seen the reset. core_reset is
+// the registered copy of the core's reset, on timed paths from clk registers.
 module pnc_axil (
   input  logic        aclk,
   input  logic        axi_reset,
+  input  logic        axi_reset_copy,
   input  logic        core_reset,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -102,7 +107,7 @@ module pnc_axil (
 
   // issue and completion
   assign response_match = response_toggle == request_toggle;
-  assign issue = ~core_reset & ~busy & (write_ready | read_ready);
+  assign issue = ~axi_reset_copy & ~core_reset & ~busy & (write_ready | read_ready);
   assign finish_write = busy ? request_write : write_ready;
 
   // Answer with SLVERR without the core while it is in reset. The core side then holds its toggle
@@ -110,7 +115,7 @@ module pnc_axil (
   assign finish = core_reset ? (busy | write_ready | read_ready) : (busy & response_match);
 
   always_ff @(posedge aclk) begin
-    if (axi_reset) begin
+    if (axi_reset_copy) begin
       busy <= 1'b0;
       request_toggle <= 1'b0;
     end else if (core_reset) begin

@@ -1,4 +1,6 @@
 // Configuration and status registers
+// core_reset and axi_reset here are the registered copies of the two synchronized resets, on timed
+// paths: the registers and the handshake leave and enter reset only at clock edges.
 module pnc_regs (
   input  logic        clk,
   input  logic        core_reset,

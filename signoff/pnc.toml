@@ -40,7 +40,7 @@ model = ["views/fakeram7_128x64.v"]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
-reason = "asynchronous reset ports, released through two-stage synchronizers in their own domains"
+reason = "asynchronous reset ports: each clears its two-stage synchronizer at once and is released at a clock edge; the synchronized reset reaches as it stands only registers of its own domain that it clears, and the other domain and the register handshake take its registered copy on timed paths"
 
 [[crossing]]
 scheme = "other"

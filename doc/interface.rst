@@ -51,7 +51,8 @@ Ports
      - 2
      - clk
      - west
-     - bit 0 symbol start, bit 1 long prefix (with bit 0)
+     - bit 0 symbol start, bit 1 long prefix (with bit 0, ignored without it; the specification's
+       "Input framing")
    * - ``s_axis_tdata``
      - in
      - 80
@@ -239,7 +240,8 @@ their ready is seen.
 Addresses are byte addresses. Bits 1:0 are ignored. ``s_axil_wstrb`` selects the bytes that a write
 changes. Reads of unmapped addresses return 0 with OKAY. Writes to unmapped addresses and to
 read-only registers are ignored and answered with OKAY. Register reads answer within 8 ``aclk``
-cycles of being issued. History reads answer within 400 ``clk`` cycles, because the ingest and the
+cycles of being issued. Writes answer within 8 ``aclk`` cycles of being issued, or of the answer of
+a history read served ahead of them. History reads answer within 400 ``clk`` cycles, because the ingest and the
 smoother have priority on the history macro.
 
 .. list-table:: Responses
@@ -272,8 +274,9 @@ Registers
      - ``WINDOW_ADVANCE``
      - RW
      - 0
-     - [6:0] window advance A in samples. A write of more than 72 stores 72. Each lane loads it at
-       the first sample of each output symbol
+     - [6:0] window advance A in samples. Bits above 6 are ignored, and a value of more than 72 in
+       [6:0] stores 72. The lanes load it at the first sample of each output symbol, all four in the
+       same cycle
    * - 0x008
      - ``TAG_OFFSET``
      - RW
@@ -313,7 +316,8 @@ Registers
      - RO
      - 0
      - [2s] and [2s+1] quality bits of symbols ``k`` and ``k+1`` of the last entry that lane ``s``
-       loaded; [8] quality bit of the last forward update
+       loaded; [8] quality bit of the last forward update. The smoother updates the subarrays of a
+       symbol in order 0 to 3
    * - 0x400 to 0x7FC
      - ``HISTORY``
      - RO
@@ -363,7 +367,7 @@ read whatever they held.
      - a measurement was used
    * -
      - [50]
-     - the subarray's state was initialised
+     - the subarray's state is initialised after this update
    * -
      - [63:51]
      - zero
@@ -371,7 +375,9 @@ read whatever they held.
 Resets
 ------
 
-Both resets are asserted asynchronously and released synchronously.
+Both resets are asserted asynchronously and released synchronously. The configuration and status
+registers and the request handshake take each reset two of its clock edges after the rest of its
+domain (the specification's "Clocks, resets and test").
 
 .. list-table::
    :header-rows: 1
@@ -382,16 +388,22 @@ Both resets are asserted asynchronously and released synchronously.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - Restarts the buffer, the smoother and the lanes, returns the registers to their reset values,
-       drops input beats and measurements, and holds ``m_axis_tvalid`` low. AXI accesses issued while
-       the core is in reset complete with SLVERR and no effect, and a read waiting for the core when
-       it enters reset completes with SLVERR. The ``aclk`` domain is not reset
+       drops input beats and measurements, and holds ``m_axis_tvalid`` low. ``m_axis_tvalid`` is low
+       from the first rising edge of ``clk`` after ``rst_n`` falls (from the second when ``rst_n``
+       falls less than 470 ps before the first), and the beat of the cycle that ends at that edge is
+       still valid. AXI accesses issued while the core is in reset complete with SLVERR and no
+       effect. A read or write waiting for the core when it enters reset completes once, with SLVERR
+       (a read returns 0) or, when the core answered it before its registers entered reset, normally.
+       Either way the registers then hold their reset values. The ``aclk`` domain is not reset
    * - ``aresetn``
      - 4 ``aclk`` cycles
      - Clears only the AXI4-Lite protocol logic and holds the three ready outputs, ``bvalid`` and
-       ``rvalid`` low. Streams, measurements and registers are untouched. A read that the core has
-       not answered yet is dropped, and a response that arrives with no read outstanding is
-       discarded. A write that reached the core before the reset takes effect, and one that had not
-       does not. A write never takes effect in part
+       ``rvalid`` low. They are low from the first rising edge of ``aclk`` after ``aresetn`` falls
+       (from the second when ``aresetn`` falls less than 470 ps before the first), and the master
+       holds its valids low while ``aresetn`` is low. Streams, measurements and registers are
+       untouched. A read that the core has not answered yet is dropped, and a response that arrives
+       with no read outstanding is discarded. A write that reached the registers before the reset
+       did takes effect, and one that had not does not. A write never takes effect in part
 
 The core leaves reset at the latest at the fourth rising edge of ``clk`` at which ``rst_n`` is
 sampled high. A beat or measurement presented in the cycle that ends at that edge is accepted. Beats

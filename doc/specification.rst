@@ -57,7 +57,8 @@ Input framing
 A beat is a cycle with ``s_axis_tvalid`` high. Beats with ``s_axis_tvalid`` low carry nothing and
 are ignored. ``s_axis_tuser[0]`` marks the first sample of a symbol (the first prefix sample) and
 ``s_axis_tuser[1]``, valid only together with ``s_axis_tuser[0]``, marks a symbol with the long
-prefix. After a core reset the block drops every beat until the first beat that has
+prefix. The block ignores bit 1 on a beat without bit 0, and ``m_axis_tuser[1]`` is 0 for that
+sample. After a core reset the block drops every beat until the first beat that has
 ``s_axis_tuser[0]`` set. That beat is sample 0 of symbol 0, and from then on every beat is accepted.
 
 The block follows the start marks as given. It does not check symbol lengths, so the source must
@@ -126,8 +127,9 @@ subarray index. It has no symbol number, so the block tags it by its arrival tim
 The tag boundary ``b(j)`` is the beat of input sample ``S(j+1) + TAG_OFFSET``, where ``TAG_OFFSET``
 is the value loaded into its shadow at the beat of ``S(j+1)``. A measurement that arrives after
 ``b(j)`` and up to ``b(j+1)`` belongs to symbol ``j``. A measurement that arrives within two cycles of
-a boundary may be tagged with either symbol. ``TAG_OFFSET`` is set to the estimator's shortest
-latency after the end of a symbol, from 0 to 1,023 samples.
+a boundary may be tagged with either symbol. The estimator latency E counts samples from ``S(j+1)``,
+so the measurement of symbol ``j`` arrives at the beat of sample ``S(j+1) + E``. ``TAG_OFFSET`` is
+set at least three samples below the estimator's shortest latency, from 0 to 1,023 samples.
 
 A measurement is dropped and counted in ``LATE_COUNT`` when it arrives before ``b(0)`` or when its
 symbol has already been processed. A second measurement for the same symbol and subarray is dropped
@@ -148,9 +150,15 @@ Symbols are processed strictly in order. The next symbol ``p`` is processed at t
 3. its deadline: the read side reaches position ``c(p-3) - 200`` of output symbol ``p-3`` (for
    ``p`` at least 3), where ``c`` is the centre position defined below.
 
+At the ports, the deadline of output symbol ``k`` is the beat of input sample
+``S(k) + 5,480 + c(k) - 200``. A measurement that arrives up to three cycles after that beat is
+used, and one that arrives later is late.
+
 On the deadline of output symbol ``k``, every symbol up to ``k+3`` that has not yet been processed is
-processed in turn. A symbol is closed when it starts processing, and measurements that arrive for it
-later are late. Each subarray without a measurement is run as a prediction and counted in
+processed in turn. A symbol is closed at the first of these events, even while the smoother is still
+busy with an earlier symbol, and a measurement that arrives for it later is late, a repeat included.
+After the fourth measurement this holds from the second cycle on, and a repeat in the next cycle is
+a duplicate. Each subarray without a measurement is run as a prediction and counted in
 ``MISSING_COUNT``.
 
 The smoother finishes all four subarrays of one symbol within 160 cycles of its start, stalls for the
@@ -159,9 +167,9 @@ read, even at 100% valid input, and a missing measurement is replaced by its pre
 holding a stale slope.
 
 For the measurement of symbol ``k+3`` to be used by output centre ``k``, it must arrive before the
-deadline. With the estimator latency E counted in samples after the end of the symbol and the window
-advance A, that holds when E is at most 1,480 - A samples, or 968 - A samples when a long-prefix
-symbol lies among ``k+1`` to ``k+3``. ``TAG_OFFSET`` must not exceed E.
+deadline. With the estimator latency E (see "Measurements") and the window advance A, that holds
+when E is at most 1,480 - A samples, or 968 - A samples when a long-prefix symbol lies among ``k+1``
+to ``k+3``. ``TAG_OFFSET`` must be at least three below E.
 
 Forward filter
 ~~~~~~~~~~~~~~
@@ -240,6 +248,10 @@ the worst-case peak gain from them to ``PHI`` through the forward loop and the b
 ::
 
    |PHI error| <= (4.86 + 15.32 + 0.919 + 0.600 + 1) * 2^-25 turn = 22.70 * 2^-25 turn = 2^-20.50 turn
+
+The bound assumes a measurement in every symbol. A prediction adds the rate's error, whose
+worst-case peak gain is 9.70, to the phase without damping, so each prediction in a row raises the
+bound by up to 9.70 x 2^-25 turn, and 2^-17 turn holds for up to 24 in a row.
 
 The measurement's own resolution is 2^-16 turn. A bound of half its LSB (2^-17 turn) needs an LSB of
 2^-21, and the block uses 2^-24 so that the smoother's words equal the phase accumulator's with no
@@ -365,7 +377,9 @@ in output LSB, for a full-scale input (724.1 input LSB):
      - 5.99
      - 3.77
 
-The rounding of the slope constants ``R`` is left out of the table. It adds at most 0.18 output LSB,
+The smoother row assumes a measurement in every symbol, like the ``PHI`` bound in "Word lengths",
+and grows with predictions in a row as given there. The rounding of the slope constants ``R`` is
+left out of the table. It adds at most 0.18 output LSB,
 and only at phase steps near half a turn per symbol, far beyond any phase noise. The table step
 dominates, which is why the table depth sets the size of the block. The reference
 model prints this table for the configured depth.
@@ -391,17 +405,26 @@ symbol.
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each is asserted
 asynchronously and released through a two-stage synchronizer of asynchronous-clear flops in its own
-domain. Every other register uses the synchronized reset synchronously, because the kit's scan flops
-have no asynchronous reset. Every register clock gate's enable is its function enable OR its
-domain's synchronized reset, so that a reset reaches registers behind a closed gate. A macro's gate
-opens on its access enable alone, since a macro holds no reset state and every access source is
-reset. The behaviour of each reset alone, its minimum length and the first accesses after it are given in the interface
-description.
+domain. Every other register uses a synchronized reset synchronously, because the kit's scan flops
+have no asynchronous reset. A synchronized reset rises at no fixed phase of its clock, so it is
+taken as it stands only by registers of its own domain that it clears, and an edge that misses it
+clears them at the next. Each synchronized reset also drives a registered copy, two flops in its own
+domain that change only at its clock edges. The copies reset the configuration and status registers
+and both ends of the request and response handshake, and the AXI4-Lite side takes the core reset's
+copy to answer SLVERR, so every register of the other domain sees a reset at clock edges on timed
+paths. The configuration and status registers and the handshake therefore enter and leave reset two
+edges after the rest of their domain. Every register clock gate's enable is its function enable OR
+the reset that clears its registers, so that a reset reaches registers behind a closed gate. The
+gates of the gather slots, the read word and the smoother's datapath open on the direct reset
+although their registers have none, because what those registers take in reset is overwritten before
+it is read. A macro's gate opens on its access enable alone, since a macro holds no reset state and
+every access source is reset. The behaviour of each reset alone, its minimum length and the first
+accesses after it are given in the interface description.
 
-The block has full scan. ``test_mode`` is static and bypasses both reset synchronizers, so that the
-reset ports drive the synchronized resets directly in test. ``scan_en`` selects shift and is the test
-enable of every clock gate. Scan flops replace every flop except the four reset synchronizer flops.
-Chains 0 to 6 hold ``clk`` flops and chain 7 the ``aclk`` flops.
+The block has full scan. ``test_mode`` is static and bypasses both reset synchronizers and their
+copies, so that the reset ports drive the synchronized resets directly in test. ``scan_en`` selects
+shift and is the test enable of every clock gate. Scan flops replace every flop except the four
+reset synchronizer flops. Chains 0 to 6 hold ``clk`` flops and chain 7 the ``aclk`` flops.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -478,8 +501,9 @@ One module per file. Synthesis keeps one level of hierarchy so that lanes keep t
    * - ``pnc_regs``
      - configuration, status, counters, history read requests
      - 1
-   * - ``pnc_sram_256x256``, ``pnc_sram_128x64``, ``pnc_clock_gate``, ``pnc_reset_sync``
-     - wrappers of the macros, the ICG cell and the synchronizer
+   * - ``pnc_sram_256x256``, ``pnc_sram_128x64``, ``pnc_clock_gate``, ``pnc_reset_sync``,
+       ``pnc_reset_copy``
+     - wrappers of the macros, the ICG cell, the synchronizer and the reset's registered copy
      -
 
 Size

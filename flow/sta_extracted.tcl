@@ -41,10 +41,26 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_count [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 set hold_count [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+# Time the macro paths apart in function
+# Paths that start or end at a macro pin rest on the macros' typical model, derated 0.90 and 1.10.
+set macro_figures {}
+if {$mode eq "pnc_func"} {
+  set macros [get_cells -filter "ref_name =~ fakeram7_*" *]
+  if {[llength $macros] != 9} { utl::error FLW 61 "found [llength $macros] macros, not 9" }
+  foreach {label direction delay} {in_setup -to max in_hold -to min out_setup -from max out_hold -from min} {
+    set paths [find_timing_paths $direction $macros -path_delay $delay -group_path_count 1]
+    if {[llength $paths] == 0} { utl::error FLW 62 "no $label path at a macro" }
+    lappend macro_figures [format "%s %.1f" $label [get_property [lindex $paths 0] slack]]
+  }
+}
+
 # With scan_en free only hold means something, since scan_en is timed at the functional clocks.
 if {[info exists ::env(PNC_FREE_SCAN)]} {
   puts [format "pnc: extracted %s %s hold WNS %.1f ps (%d endpoints below 0)" $mode $corner $hold $hold_count]
 } else {
   puts [format "pnc: extracted %s %s setup WNS %.1f ps (%d endpoints below 0), hold WNS %.1f ps (%d endpoints below 0)" \
     $mode $corner $setup $setup_count $hold $hold_count]
+  if {$macro_figures ne {}} {
+    puts [format "pnc: extracted %s %s macro paths (typical model, derated): %s ps" $mode $corner [join $macro_figures ", "]]
+  }
 }

@@ -248,14 +248,15 @@ bench:
 .PHONY: ci-function ci-flow
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
-	$(MAKE) --no-print-directory xcheck xcheck-bad slvt-bad
+	$(MAKE) --no-print-directory xcheck xcheck-bad slvt-bad reset-timing
 	@echo "pnc: ci passed"
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/pnc.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory eco-ci
+	$(MAKE) --no-print-directory reset-timing-bad
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci
@@ -354,3 +355,29 @@ include eco/eco.mk
 
 # The metal-only revisions' layouts on the base's final database
 include flow/revisions.mk
+
+# Reset assertion timing
+# The synthesized netlist with every load of a synchronized reset on its own delay within the
+# reset ports' 470 ps bound, and each reset port falling at successive points across AXI4-Lite
+# accesses
+RESET_TIMING_DIR ?= $(BUILD)/reset_timing
+RESET_DIRECT_DIR ?= $(RESET_TIMING_DIR)/direct
+.PHONY: reset-timing reset-timing-bad
+reset-timing: $(NETLIST)
+	tests/reset_timing/run.sh $(NETLIST) $(RESET_TIMING_DIR)/base
+
+# The same on a copy with the resets crossing directly, as before the registered copies, which must
+# fail; it is synthesized as its own variant beside the base
+reset-timing-bad:
+	@echo "pnc: patching a copy of the sources into $(RESET_DIRECT_DIR)"
+	rm -rf $(RESET_DIRECT_DIR)/rtl
+	@mkdir -p $(RESET_DIRECT_DIR)
+	cp -r rtl $(RESET_DIRECT_DIR)/
+	patch -p1 --batch --forward -d $(RESET_DIRECT_DIR) < tests/cases/reset_direct.patch
+	$(MAKE) --no-print-directory synth VARIANT=reset_direct OUT=$(RESET_DIRECT_DIR) \
+	  RTL_FILES="$(addprefix $(RESET_DIRECT_DIR)/,$(RTL_FILES))"
+	@tests/reset_timing/run.sh $(ORFS_WORK)/results/asap7/pnc/reset_direct/1_2_yosys.v $(RESET_DIRECT_DIR)/sim; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then echo "pnc: the reset timing test passed on the design with direct reset crossings"; exit 1; fi; \
+	if [ $$status -ne 1 ]; then echo "pnc: the reset timing test gave no result on the design with direct reset crossings"; exit 1; fi; \
+	echo "pnc: the reset timing test failed on the design with direct reset crossings, as it must"

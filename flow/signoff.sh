@@ -46,7 +46,7 @@ for revision in pnc_eco1 pnc_eco2; do
 done
 
 # Own checks of the base
-for check in scan-sim-final xcheck slvt-final check-final pins-check pins-check-bad sta-extracted hold-report; do
+for check in scan-sim-final xcheck reset-timing slvt-final check-final pins-check pins-check-bad sta-extracted hold-report; do
   make_quiet "$check" > "$logs/own_$check.log" 2>&1 || failed="$failed $check"
   grep -h "^pnc:\|PASS\|FAIL" "$logs/own_$check.log" | tail -9
 done

@@ -141,10 +141,25 @@ report, a review or a failing test. One change has been made since, for release 
 clock-gate wrapper with `scan_en` as test enable. Its reason is release 1.0's power report (run
 `release_first`): the macros' Liberty charges 1.345 pJ on every clock edge, enabled or not, which
 was 25.7 mW of the 85.85 mW at TT, while a buffer macro is accessed about one cycle in thirteen.
-The function is unchanged, and the locked testbench passes on the changed RTL as it stands. Coverage runs in CI with the bench and the mutants. No code is excluded
+The function is unchanged, and the locked testbench passes on the changed RTL as it stands.
+
+A second change (commit b0838a5) times each reset where the other clock domain takes it. Each
+synchronized reset is asserted asynchronously, and the `clk` domain's reset was taken as it stood by
+`aclk` registers of the AXI4-Lite side, and the `aclk` domain's reset by `clk` registers and gate
+enables of the register block. Nothing timed the phase at which the assertion met the other clock,
+so a read waiting for the core when `rst_n` fell could be answered OKAY with stale data or twice, and
+an `aresetn` could land a `TAG_OFFSET` write in part, against the interface description's "Resets".
+Each synchronized reset now also drives a two-flop registered copy in its own domain, which the
+register block, both ends of the request handshake and the AXI side's SLVERR decision take on timed
+paths. The register block therefore enters and leaves reset two edges after the rest of its domain,
+and the interface description gives the outcomes at the ports. The locked testbench passes on the
+changed RTL as it stands, and `make reset-timing` checks the assertion with the reset's arrival
+drawn at each register within its 470 ps bound.
+
+Coverage runs in CI with the bench and the mutants. No code is excluded
 from coverage. Two branches are not reached by the bench: the saturation of an event counter at
-0xFFFF (`rtl/pnc_regs.sv`, 65,535 events), and the test-mode reset bypass of the synchronizer
-(`rtl/pnc_reset_sync.sv`), which the functional bench never selects.
+0xFFFF (`rtl/pnc_regs.sv`, 65,535 events), and the test-mode reset bypass of the synchronizer and
+its copy (`rtl/pnc_reset_sync.sv`), which the functional bench never selects.
 
 The outline at freeze is 341.28 x 170.64 um (58,236 um2), with a core of 336.96 x 168.48 um.
 
@@ -173,6 +188,7 @@ sign-off tool. Nothing else is fetched.
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make check-layout` | holds a placed database to the floorplan and scan targets |
 | `make pins-check`, `make pins-check-bad` | every signal pin's layer and rectangle on the final database against release 1.0's (flow/pins.tcl), and the same with one pin moved, which must fail |
+| `make reset-timing`, `make reset-timing-bad` | the reset assertion check: the synthesized netlist with each load of a synchronized reset on its own delay within the ports' 470 ps bound, `rst_n` or `aresetn` falling at 10 ps steps across AXI4-Lite reads and writes, each outcome checked against the interface description; and the same on a copy with the resets crossing directly (tests/cases/reset_direct.patch), which must fail |
 | `make scan-sim`, `make xcheck`, `make slvt` | the scan shift simulation, the four-state reset simulation and the SLVT share; `scan-sim-final`, `slvt-final` and `check-final` run on the final database |
 | `make picture`, `make picture-gds` | draws a stage database, or M2 to M7 of the GDS, as a PNG |
 

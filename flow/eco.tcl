@@ -117,6 +117,57 @@ set ::subtree_through_gates 1
 balance_subtrees 9.0 18.0 28.0 BUFx4_ASAP7_75t_L 1 0
 step_done $round tree_balance
 
+# Balance the gate trees and the register leaves
+# The subtree balance changes only buffers above the gates, and on the routed wires whole gate
+# trees still came out 25 to 35 ps early or late, and a few register leaves 20 to 30 ps early or
+# late. Offsets are measured once, before any change, and every change keeps the tree's nets: an
+# early gate or leaf gets a BUFx2 ahead of it (about 30 ps on these wires), and a late gate is
+# upsized, since its ICGx1 drives a whole subtree (ICGx2 takes about 13 ps off and ICGx8DC about
+# 24 ps). Above a late leaf, the tree builder's dummy loads on the driving net are made the
+# smallest; a larger leaf buffer would load that net more and come out later still.
+set gaps [gate_gaps]
+lassign [::clock_arrival::measure clk] clock pins means
+set mean [dict get $means slow]
+set leaf_times [dict create]
+dict for {pin corners} $pins {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set leaf [tree_driver $net]
+  if {$leaf eq {} || [ungated $net] ne "clk"} continue
+  dict lappend leaf_times [$leaf getName] [sta::time_sta_ui [expr {[dict get $corners slow] - $mean}]]
+}
+set macro_gate_names [lmap {gate macro} [macro_gates] { $gate getName }]
+set delays 0
+set upsized 0
+set lightened 0
+dict for {gate gap} $gaps {
+  if {$gate in $macro_gate_names} continue
+  if {$gap > 20.0} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $gate/CLK] -buffer_name gate_delay
+    incr delays
+  } elseif {$gap < -9.0} {
+    set size [expr {$gap < -19.0 ? "ICGx8DC_ASAP7_75t_L" : "ICGx2_ASAP7_75t_L"}]
+    [[ord::get_db_block] findInst $gate] swapMaster [[ord::get_db] findMaster $size]
+    incr upsized
+  }
+}
+dict for {name times} $leaf_times {
+  set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set leaf [[ord::get_db_block] findInst $name]
+  if {$offset < -20.0} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/A] -buffer_name tree_delay
+    incr delays
+  } elseif {$offset > 15.0} {
+    foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {![string match clkload* [$load getName]] || [[$load getMaster] getName] eq "INVx1_ASAP7_75t_SL"} continue
+      $load swapMaster [[ord::get_db] findMaster INVx1_ASAP7_75t_SL]
+      incr lightened
+    }
+  }
+}
+puts "pnc: $round gate and leaf balance: $delays delay buffers, $upsized late gates upsized, $lightened dummy loads above late leaves made the smallest"
+step_done $round gate_balance
+
 # Balance the port registers' clocks
 # Sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean arrival,
 # and the tree left a few corner clusters up to 52 ps late on the extracted wires. The changed

@@ -121,11 +121,9 @@ step_done $round tree_balance
 # The subtree balance changes only buffers above the gates, and on the routed wires whole gate
 # trees still came out 25 to 35 ps early or late, and a few register leaves 20 to 30 ps early or
 # late. Offsets are measured once, before any change, and every change keeps the tree's nets: an
-# early gate or leaf gets a BUFx2 ahead of it (about 30 ps on these wires), and a late gate is
-# upsized, since its ICGx1 drives a whole subtree (ICGx2 takes about 13 ps off and ICGx8DC about
-# 24 ps): one step, or two from ICGx1 when it is more than 19 ps late, and never down. A late gate
-# already at ICGx8DC takes its clock from ahead of the tree stage's delay buffer above it, since
-# more ICGx8DC clock pins on that buffer's net slow every gate on it. Above a late leaf, the tree builder's dummy loads on the driving net are made the
+# early gate or leaf (over 20 ps in the first round, 18 in the second) gets a BUFx2 ahead of it
+# (about 30 ps on these wires), and a late gate is upsized, since its ICGx1 drives a whole subtree (ICGx2 takes about 13 ps off and ICGx8DC about
+# 24 ps): one step, or two from ICGx1 when it is more than 19 ps late, and never down. Above a late leaf, the tree builder's dummy loads on the driving net are made the
 # smallest; a larger leaf buffer would load that net more and come out later still.
 set gaps [gate_gaps]
 lassign [::clock_arrival::measure clk] clock pins means
@@ -139,13 +137,13 @@ dict for {pin corners} $pins {
 }
 set macro_gate_names [lmap {gate macro} [macro_gates] { $gate getName }]
 set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-set bypassed 0
+set early [expr {$round eq "7_eco" ? 20.0 : 18.0}]
 set delays 0
 set upsized 0
 set lightened 0
 dict for {gate gap} $gaps {
   if {$gate in $macro_gate_names} continue
-  if {$gap > 20.0} {
+  if {$gap > $early} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $gate/CLK] -buffer_name gate_delay
     incr delays
   } elseif {$gap < -9.0} {
@@ -155,26 +153,13 @@ dict for {gate gap} $gaps {
       set step [expr {min($step + ($gap < -19.0 ? 2 : 1), [llength $gate_sizes] - 1)}]
       $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $step]]
       incr upsized
-      continue
     }
-    # A late gate at the largest size skips the delay buffer that the tree stage put ahead of it
-    set clock_pin [$inst findITerm CLK]
-    set below [$clock_pin getNet]
-    set driver [tree_driver $below]
-    if {$driver eq {} || ![string match *delay* [$driver getName]]} continue
-    $clock_pin disconnect
-    $clock_pin connect [[$driver findITerm A] getNet]
-    if {[llength [$below getITerms]] == 1} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $below
-    }
-    incr bypassed
   }
 }
 dict for {name times} $leaf_times {
   set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set leaf [[ord::get_db_block] findInst $name]
-  if {$offset < -20.0} {
+  if {$offset < -$early} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/A] -buffer_name tree_delay
     incr delays
   } elseif {$offset > 15.0} {
@@ -186,7 +171,7 @@ dict for {name times} $leaf_times {
     }
   }
 }
-puts "pnc: $round gate and leaf balance: $delays delay buffers, $upsized late gates upsized, $bypassed moved ahead of a delay buffer, $lightened dummy loads above late leaves made the smallest"
+puts "pnc: $round gate and leaf balance: $delays delay buffers, $upsized late gates upsized, $lightened dummy loads above late leaves made the smallest"
 step_done $round gate_balance
 
 # Balance the port registers' clocks

@@ -206,11 +206,14 @@ clock power gated).
      - the ECO rounds repair them on the extracted wires (26 hold buffers before macro inputs in run
        ``recover_first`` and 92 in run ``recover_second``, from 2,196 in release 1.0). Run
        ``recover_third`` reads each gate again on every pass and raises its target to 20 ps: no
-       buffer before a macro input, but the macros of lanes 0, 1 and 3 are then clocked 20 to 40 ps
-       earlier and 253 hold cells stand after macro outputs, before the read registers. A gate
-       placement that also reads the read path's hold is open
+       buffer before a macro input. Its record counts 253 hold cells after macro outputs by a
+       script run by hand; on the first build of run ``resets_first``, with the same placement of
+       the gates, no hold cell is fed by a macro and the read paths keep +86.5 ps of hold at FF
+       (92.5 to 135.7 ps at the tree stage), so that count is not confirmed
      - ``make hold-report`` on the final databases of runs ``recover_first``, ``recover_second``
-       and ``recover_third`` (runs/recover_third.rst); sign-off's hold check
+       and ``recover_third`` (runs/recover_third.rst); the hold cells traced by hand and
+       ``make sta-extracted`` in run ``resets_first`` (runs/resets_first.rst); sign-off's hold
+       check
    * - R21
      - The tree stage measured 36.6 ps of skew on placement estimates, but the sparse gate trees came
        out late on their routed wires (lane 2's slots 54 ps after the mean) and the skew read
@@ -218,12 +221,51 @@ clock power gated).
      - serious
      - each ECO round balances subtrees again on the extracted wires with the gated registers
        counted; the skew fell to 67.2 and 53.8 ps in run ``recover_first``, and to 62.7 and 48.2 ps
-       in run ``recover_second`` (within the 50 ps, not the 40 ps aimed at)
-     - the ECO rounds of runs ``recover_first`` and ``recover_second`` (runs/recover_first.rst,
-       runs/recover_second.rst); sign-off's ``clock_skew_ns``; the 40 ps aimed at is open
+       in run ``recover_second`` (within the 50 ps, not the 40 ps aimed at). On the base with the
+       reset copies the rounds left 65.4 ps; they now also balance the gate trees and register
+       leaves (54.5 ps after the first round in run ``resets_first``), still over 50 ps, open
+     - the ECO rounds of runs ``recover_first``, ``recover_second`` and ``resets_first``
+       (runs/recover_first.rst, runs/recover_second.rst, runs/resets_first.rst); sign-off's
+       ``clock_skew_ns``; the 40 ps aimed at, and 50 ps on the base with the reset copies, are open
    * - R22
      - R4's rule that every gate's enable includes the synchronized reset does not hold for the macro
        gates, which need no reset since every access source is reset
      - minor
      - the specification states the macro gates' enable as the access enable alone
      - bench run ``reset_core`` on the changed RTL
+
+Reset assertion across the clock domains
+----------------------------------------
+
+R23 was found by reading the RTL against the interface description's "Resets" with each reset
+falling at every phase of the other clock. Its failing case is repeated on the design before the
+fix by ``make reset-timing-bad``: with ``rst_n`` falling within about 460 ps before the ``aclk``
+edge that issues or answers a request, the read is answered twice or with the previous read's
+data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - Each synchronized reset is asserted asynchronously, and the ``clk`` domain's reset reached
+       ``aclk`` registers of the AXI4-Lite side (``rvalid``, the response code and data, ``busy``,
+       the request toggle) and the ``aclk`` domain's reset reached ``clk`` registers and gate
+       enables of the register block, with nothing timing the phase at which it met the other
+       clock: a read waiting when ``rst_n`` fell could be answered OKAY with stale data or twice,
+       and an AXI reset could land a ``TAG_OFFSET`` write in part
+     - serious
+     - each synchronized reset drives a two-flop registered copy in its own domain, which the
+       register block, both ends of the request handshake and the AXI side's SLVERR decision take
+       on timed paths; the direct resets reach only registers of their own domain that they clear,
+       and the clock gates in front of registers without reset
+     - ``make reset-timing`` (each reset's loads on delays within its 470 ps bound, falls swept in
+       10 ps steps), which fails on the design before the change in its ``rst_n`` runs
+       (``make reset-timing-bad``); its ``aresetn`` runs pass on both designs, since the model has
+       no skew between the registers behind one gate, so the partial write is shown by reading
+       the RTL only; bench runs ``reset_core``, ``reset_axi`` and ``reset_transfer``

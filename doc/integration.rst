@@ -4,8 +4,14 @@ Integration notes
 The radio-unit chip carries two ``pnc`` blocks, one per polarization. Each is a hard macro with the
 GDS that ``make final`` streams and the views that ``make views`` writes: LEF, Liberty for the slow
 and fast corners, the final netlist, SPEF and the SDC of each mode. The Liberty views are written
-from the functional constraints without their driving cell, one corner a session. The ports, registers and resets are in the interface
-description.
+from the functional constraints without their driving cell, one corner a session. The ports,
+registers and resets are in the interface description.
+
+The kit has only a typical Liberty for each of the nine SRAMs (tt, 0.7 V, 25 C), and the block reads
+it at both corners with twice the standard-cell derate (0.90 early, 1.10 late). Every macro arc in
+the slow and fast views is that model's, so the timing of paths that start or end at a macro pin is
+an estimate: setup and hold into the macro inputs at SS and FF, and hold after the macro outputs at
+FF. The block's setup and hold figures below and in the README include those paths.
 
 Placement
 ---------
@@ -53,10 +59,10 @@ Test
 ----
 
 Eight scan chains, chains 0 to 6 on ``clk`` and chain 7 on ``aclk``, with ``scan_in[7:0]`` and
-``scan_out[7:0]`` on the west edge. Chain 0 holds 1,052 flops, chains 1 to 6 hold 1,053 each and
-chain 7 holds 77 (the stitch report of the base flow, and the shift simulation of each level). Each
+``scan_out[7:0]`` on the west edge. Chains 0 to 5 hold 1,053 flops each, chain 6 holds 1,054 and
+chain 7 holds 79 (the stitch report of the base flow, and the shift simulation of each level). Each
 scan flop passes its inverted output on, because the kit's scan flop has no true output, so the
-chains of odd length (1 to 7) invert the shifted data and chain 0 does not. ``test_mode`` bypasses
+chains of odd length (0 to 5 and 7) invert the shifted data and chain 6 does not. ``test_mode`` bypasses
 the reset synchronizers so that the reset ports reach every register in test.
 
 Release 1.1 at the chip top
@@ -74,7 +80,9 @@ function are those of release 1.0. What changes for the chip top:
   macros' clock pins, which lead the registers by design), and ``aclk`` 344.0 to 354.9 ps at SS and
   219.3 to 226.1 ps at FF. Release 1.0 gave ``clk`` 285.7 to 423.4 ps and ``aclk`` 322.8 to
   335.7 ps at SS. The mean register arrival at SS is 365.0 ps on ``clk`` and 354.1 ps on ``aclk``
-  (343.9 and 333.4 ps in release 1.0), so balance the chip's two roots to the new views.
+  (343.9 and 333.4 ps in release 1.0), so balance the chip's two roots to the new views. The
+  insertion delays are standard-cell paths; the macros' own clock arcs behind their clock pins,
+  and so the timing of paths at the macro pins, are estimates on the typical model (see above).
 - Power. Sign-off reads 61.01 mW at TT on the workload (release 1.0: 85.85 mW): macros 39.35 mW
   (the specification's 37.0 mW, the macros' leakage and 1.2 mW of macro clock), clock 6.82,
   sequential 8.59 and combinational 6.25 mW, of which 1.24 mW is the standard cells' leakage.

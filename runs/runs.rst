@@ -207,7 +207,45 @@ uncertainty. A dash means the stage was not reached.
      - 0
      - deck passed
      - 7,805.5 um2 (sign-off), 57,029 cells; 60.87 mW; 2,119 hold buffers
+   * - resets_first, build 1
+     - b0838a5
+     - final database and views; ``clk`` skew 65.4 ps at SS extracted, over 50, so not signed off
+       (runs/resets_first.rst)
+     - +24.7 ps
+     - 0
+     - +9.4 ps (SS), +3.9 ps (FF)
+     - -
+     - not run
+     - 7,809.3 um2 without taps and fill (own count), 57,091 cells
+   * - resets_first, build 2
+     - cb12334
+     - first ECO round: skew 54.5 ps routed; second round stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - resets_first, build 3
+     - 02f87d2
+     - second ECO round: skew 94.5 ps routed; stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - resets_first, build 4
+     - 8e63979
+     - second ECO round: skew 61.6 ps routed, hold -7.6 ps at FF; stopped before the clean-up
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``synth_first.rst``, ``place_first.rst``, ``groute_first.rst``, ``route_first.rst``,
 ``close_first.rst``, ``clean_first.rst``, ``revisions_first.rst``, ``release_first.rst``, ``recover_first.rst``,
-``recover_second.rst``, ``release_second.rst``, ``ports_first.rst``, ``recover_third.rst``.
+``recover_second.rst``, ``release_second.rst``, ``ports_first.rst``, ``recover_third.rst``,
+``resets_first.rst``.

@@ -18,6 +18,16 @@ own check passed, and each revision's base-layer XOR shows no difference on any 
 below M1. Release 1.1 has release 1.0's function, constraints, outline and pins, at 61.01 mW in
 place of 85.85 mW; the section "Release 1.1" below gives both releases side by side.
 
+**The RTL has changed since release 1.1, and the changed design is not signed off.** Releases 1.0
+and 1.1 take each synchronized reset as it stands in the other clock domain (design review R23): a
+read waiting for the core when `rst_n` falls can be answered twice or with stale data. Commit
+b0838a5 corrects this with registered reset copies (see "RTL freeze"). The base rebuilt on it (run
+`resets_first`, runs/resets_first.rst) meets setup and hold in function mode on its extracted wires,
+but its `clk` skew after the routed ECO rounds is over the 50 ps target (65.4 ps with the rounds of
+b0838a5, 54.5 ps after the first round with the gate balance of cb12334, and 61.6 ps after the
+second round of the flow at the head, 8e63979), so neither it nor the revisions on it have been
+through sign-off. Until they are, release 1.1 is the signed-off design, with the reset fault.
+
 **Release 1.0 was commit 0da0cbb.** `make signoff
 RELEASE=1` in a fresh clone with an empty build folder (run `release_first`, runs/release_first.rst)
 built the base to GDS and both metal-only revisions on its final database, and `signoff run
@@ -29,6 +39,15 @@ is skipped and the slope across it held at zero) on 32 spare cells; `pnc_eco2` c
 added, removed, resized or moved, and sign-off's `frozen` check holds the base layers, placement,
 clock tree, pins and outline to the base's final database.
 
+The kit has only a typical model of each SRAM, which the block reads at both corners with a 0.90
+early and 1.10 late derate. Every setup and hold figure in this file includes the paths that start
+or end at a macro pin, and for those paths it is an estimate on that model: setup and hold into the
+macro inputs at SS and FF, and hold after the macro outputs at FF. Rows that give setup or hold are
+marked "(macro paths estimated)". `make sta-extracted` reports the macro paths apart; the releases'
+reports were not kept, and the figures of run `resets_first` below give them.
+
+Release 1.0's figures against the targets:
+
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Sign-off verdict, `pnc` | SIGNOFF PASS | SIGNOFF PASS (29 passed) | 0da0cbb, `release_first` |
@@ -37,8 +56,8 @@ clock tree, pins and outline to the base's final database.
 | Throughput, output samples per 1,000 cycles | at least 925.0 | 925.22 | 0da0cbb, `release_first` sign-off |
 | Latency beyond five symbols | at most 24 cycles | 12 cycles | 0da0cbb, `release_first` sign-off |
 | Coverage and mutants | the limits of signoff/pnc.limits.toml | pass | 0da0cbb, `release_first` sign-off |
-| Setup, every mode, SS with OCV, extracted | no negative slack | +10.8 ps | 0da0cbb, `release_first` sign-off |
-| Hold, every mode, SS, TT and FF, extracted | no negative slack | +13.8, +16.5 and +4.0 ps | 0da0cbb, `release_first` sign-off |
+| Setup, every mode, SS with OCV, extracted (macro paths estimated) | no negative slack | +10.8 ps | 0da0cbb, `release_first` sign-off |
+| Hold, every mode, SS, TT and FF, extracted (macro paths estimated) | no negative slack | +13.8, +16.5 and +4.0 ps | 0da0cbb, `release_first` sign-off |
 | Port registers from their mean clock arrival | within 5% of the period (47.1 ps) | 42.5 ps at SS, 0 of 981 over | 0da0cbb, `release_first` sign-off (`clocks`) |
 | Clock pin slew at TT | at most 60 ps | 31.1 ps, 0 of 7,451 pins over | 0da0cbb, `release_first` sign-off (`clocks`) |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass; worst slew 315.9 ps of 320 | 0da0cbb, `release_first` sign-off (`electrical`) |
@@ -57,8 +76,8 @@ clock tree, pins and outline to the base's final database.
 | Scan shift through every chain | all 8 chains | 8 of 8 on the final netlist | 0da0cbb, `release_first`, `make scan-sim-final` |
 | No control output unknown after reset (Icarus) | none | none | 0da0cbb, `release_first`, `make xcheck` |
 | Sign-off verdict, `pnc_eco1` and `pnc_eco2` (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed each | 0da0cbb, `release_first` |
-| `pnc_eco1`: setup at SS, hold at SS, TT and FF | no negative slack | +10.7 ps; +13.8, +16.5 and +4.0 ps | 0da0cbb, `release_first` sign-off |
-| `pnc_eco2`: setup at SS, hold at SS, TT and FF | no negative slack | +5.4 ps; +13.7, +16.5 and +4.0 ps | 0da0cbb, `release_first` sign-off |
+| `pnc_eco1`: setup at SS, hold at SS, TT and FF (macro paths estimated) | no negative slack | +10.7 ps; +13.8, +16.5 and +4.0 ps | 0da0cbb, `release_first` sign-off |
+| `pnc_eco2`: setup at SS, hold at SS, TT and FF (macro paths estimated) | no negative slack | +5.4 ps; +13.7, +16.5 and +4.0 ps | 0da0cbb, `release_first` sign-off |
 | Revisions: routed netlist against the patched RTL | equivalent | 6 of 6 items each | 0da0cbb, `release_first` sign-off (`equiv`) |
 | Revisions: base layers, placement, clock tree, pins, outline | unchanged | 11 of 11 items each | 0da0cbb, `release_first` sign-off (`frozen`) |
 | Revisions: base-layer XOR against the base | no difference | 0 on each of 33 layers, each (runs/pnc_eco1_xor.txt, runs/pnc_eco2_xor.txt) | 0da0cbb, `release_first`, `make xor` |
@@ -95,13 +114,13 @@ signoff RELEASE=1` with an empty `build/` rebuild it and compare it with its own
 | Worst data slew | at least 5% inside | 315.9 of 320 ps | 287.0 of 320 ps (10.3% inside) |
 | Clock pin slew at TT | at most 60 ps | 31.1 ps | 31.2 ps |
 | Port registers from the mean, SS | within 47.1 ps | 42.5 ps | 12.4 ps |
-| `pnc`: setup at SS, TT, FF | no negative slack | +10.8 ps at SS | +21.8, +258.6, +314.3 ps |
-| `pnc`: hold at SS, TT, FF | no negative slack | +13.8, +16.5, +4.0 ps | +17.9, +15.2, +6.7 ps |
-| Hold at FF, flow's report and sign-off | both at least 0 | -8.3 and +4.0 ps | +6.7 and +6.7 ps |
+| `pnc`: setup at SS, TT, FF (macro paths estimated) | no negative slack | +10.8 ps at SS | +21.8, +258.6, +314.3 ps |
+| `pnc`: hold at SS, TT, FF (macro paths estimated) | no negative slack | +13.8, +16.5, +4.0 ps | +17.9, +15.2, +6.7 ps |
+| Hold at FF, flow's report and sign-off (macro paths estimated) | both at least 0 | -8.3 and +4.0 ps | +6.7 and +6.7 ps |
 | Static IR drop, VDD and VSS | at most 3% | 1.59%, 1.46% | 0.84%, 0.90% |
 | Pins against release 1.0's LEF | all equal | | 1,098 of 1,098 equal (`make pins-check`) |
-| `pnc_eco1`: setup at SS, TT, FF; hold at SS, TT, FF | no negative slack, setup at least the base's | +10.7 ps at SS; +13.8, +16.5, +4.0 ps | +21.8, +258.7, +313.4 ps; +18.2, +15.2, +6.7 ps |
-| `pnc_eco2`: setup at SS, TT, FF; hold at SS, TT, FF | no negative slack, setup at least the base's | +5.4 ps at SS; +13.7, +16.5, +4.0 ps | +21.8, +238.5, +313.2 ps; +18.3, +15.2, +6.7 ps |
+| `pnc_eco1`: setup at SS, TT, FF; hold at SS, TT, FF (macro paths estimated) | no negative slack, setup at least the base's | +10.7 ps at SS; +13.8, +16.5, +4.0 ps | +21.8, +258.7, +313.4 ps; +18.2, +15.2, +6.7 ps |
+| `pnc_eco2`: setup at SS, TT, FF; hold at SS, TT, FF (macro paths estimated) | no negative slack, setup at least the base's | +5.4 ps at SS; +13.7, +16.5, +4.0 ps | +21.8, +238.5, +313.2 ps; +18.3, +15.2, +6.7 ps |
 | Revisions: spare cells, nets rerouted, router violations | none left | 32 and 58 cells, 79 and 136 nets, 0 | 33 and 60 cells, 82 and 138 nets, 0 |
 | DRC of the final layouts (sign-off's deck) | pass | pass: 258 rules on 126 of 630 windows; 48,191 markers in 18 rules not judged | pass at each level: 258 rules on 126 of the die's 630 windows; 47,969 markers in 18 rules that stock blocks break too are not judged (sign-off's note) |
 | Revisions: XOR below M1, scan shift | no difference, 8 of 8 chains | 0 of 33 layers, 8 of 8, each | 0 of 33 layers, 8 of 8, each |
@@ -128,10 +147,25 @@ runs/signoff.csv: SIGNOFF PASS (28, 29, 29 passed). It is not a release; release
 | Hold buffers (`make hold-report`) | 2,453 (4.3%): port 1,082, function 905, scan 374, macro input 92 | 2,331 (4.1%): port 715, function 1,228 (253 of them after macro outputs), scan 388, macro input 0 |
 | Input ports by hold cells before their register | 2 with 0, 25 with 1, 408 with 2, 58 with 3 | 21 with 0, 295 with 1, 175 with 2, 2 with 3; 485 input buffers sized as delay cells |
 | `clk` skew at SS extracted (sign-off) | 48.2 ps | 48.7 ps |
-| `pnc` setup at SS, TT, FF; hold at SS, TT, FF | +21.8, +258.6, +314.3; +17.9, +15.2, +6.7 ps | +21.1, +235.5, +291.9; +20.9, +15.3, +5.9 ps |
-| `pnc_eco1`, `pnc_eco2` setup at SS; hold at FF | +21.8, +21.8; +6.7, +6.7 ps | +21.1, +21.1; +5.9, +6.0 ps |
+| `pnc` setup at SS, TT, FF; hold at SS, TT, FF (macro paths estimated) | +21.8, +258.6, +314.3; +17.9, +15.2, +6.7 ps | +21.1, +235.5, +291.9; +20.9, +15.3, +5.9 ps |
+| `pnc_eco1`, `pnc_eco2` setup at SS; hold at FF (macro paths estimated) | +21.8, +21.8; +6.7, +6.7 ps | +21.1, +21.1; +5.9, +6.0 ps |
 | Static IR drop, VDD and VSS | 0.84%, 0.90% | 1.19%, 1.00% |
 | Revisions: spares, nets; XOR; scan shift | 33 and 60, 82 and 138; 0 of 33; 8 of 8 | the same |
+
+Run `resets_first` (runs/resets_first.rst) rebuilt the base from an empty build folder on the
+registered reset copies (commit b0838a5) and ran its routed ECO rounds four times, on three
+changes to their clock balance. None reached sign-off. The flow at the head of the branch is build
+4's.
+
+| Build | ECO rounds | `clk` skew, SS extracted | Other figures |
+|---|---|---|---|
+| 1 | as in release 1.1 (b0838a5) | 82.8 ps routed, 69.4 after the first round, 65.4 after the second and in the final database | final database, function mode, `make sta-extracted` (macro paths estimated): setup +24.7 ps at SS; hold +9.4, +9.1 and +3.9 ps at SS, TT and FF; hold after the macro outputs +86.5 ps at FF, into the macro inputs +29.8 ps at FF and +91.7 ps at SS; setup into the macros +207.6 ps at SS |
+| 2 | gate and leaf balance (cb12334) | 54.5 ps after the first round; the second chose sizes from the gap alone and was stopped at 66.5 ps on its estimates | - |
+| 3 | late gates moved past a delay buffer (02f87d2) | 94.5 ps after the second round; stopped | - |
+| 4 | no move; the second round delays groups over 18 ps early (8e63979) | 54.5 ps after the first round, 61.6 ps after the second (its upsized gates on lane 2's shared net came out later); stopped before the clean-up | second round, routed: setup +24.8 ps at SS, hold -7.6 ps at FF before the clean-up |
+
+CI at commit 42bb5b1 (`.ci/run` in a fresh clone, empty HOME) passed, 12 of 12, in 29.1 minutes at
+the lowest priority beside a base build, so its time says nothing of the 20 minutes aimed at.
 
 ## RTL freeze
 
@@ -211,28 +245,47 @@ sign-off tool. Nothing else is fetched.
 
 ## Open items
 
-Nothing stands in signoff/pending: release 1.1 passed sign-off at all three levels. Open, and not
-sign-off misses:
+Nothing stands in signoff/pending: release 1.1 passed sign-off at all three levels, and the changed
+RTL has not been through sign-off. Open, and not sign-off misses:
 
+- Sign-off of the changed RTL (the registered reset copies, commit b0838a5). Its base meets setup
+  and hold but not the 50 ps `clk` skew after the routed ECO rounds (run `resets_first`). The
+  rounds balance on the extracted wires, but the changes they make are timed on estimates and came
+  out up to 8 ps later once routed, and lane 2's gather-slot gates hang on a long tree-stage delay
+  buffer net with sixteen gates, which neither a larger gate nor a larger driver speeds up and which
+  grew slower when the gates moved past it. Next: split that net, or size the tree stage's gate
+  delays on the routed wire model (`make calibrate-rc`), then `make signoff` to record all three
+  levels and `make signoff RELEASE=1` from a clean checkout.
+- `make reset-timing` fails on the design before the change only in its `rst_n` runs. Its `aresetn`
+  runs pass on both designs, since the registers behind one clock gate see the gate's edge at once
+  in its model, so a write that lands in part cannot show; that half of the fault rests on reading
+  the RTL. Its cell models start every flop at zero, since the registers without reset otherwise
+  carry an unknown into the synthesized response decode, so it finds unknowns only from the SRAM
+  models.
+- One mutant survives the bench: `hist_pending` set instead of cleared in a core reset
+  (`rtl/pnc_smoother.sv`). It reads the history macro during a reset and once after it, and the
+  answer finds no read waiting, since the register block leaves reset two edges after the smoother.
+  No sequence at the ports tells it apart, by reading the RTL, so it has no test.
+- Macro timing rests on the kit's typical SRAM models at every corner, derated 0.90 and 1.10, so
+  the macro paths' setup and hold are estimates. The kit has no corner views of these macros.
 - Input-port hold (release 1.1's plan: one sized delay cell a port). The need at FF is the
   constraints' 5% derate gap between the reference register's early and the port register's late
   clock arrival (about 32 ps at the mean), the uncertainty, the hold time and the 10 ps margin, less
   the port's own path: about 42 ps, up to 60, above the 28 to 34 ps of the kit's largest LVT delay
-  cell (runs/ports_first.rst; the earlier reading in runs/release_second.rst, a reference chosen at
-  the slow corner, was wrong and is corrected there). Release 1.1 has 408 of 493 input ports with
-  two hold cells and 58 with three; run `recover_third` has 295 with one beside an input buffer
-  sized as a delay cell, 175 with two and 2 with three, the second cell from the ECO rounds, whose
-  repair may only add plain buffers. The kit's RVT delay cells were not tried.
-- Macro hold. Release 1.1 has 92 hold buffers before macro inputs (the lanes' ungated address,
-  write and read registers drive `ce_in`, `we_in` and `addr_in`, design review R20). Run
-  `recover_third` places the macro gates for 20 ps of input hold and has none there, but clocks the
-  macros of lanes 0, 1 and 3 20 to 40 ps earlier, and 253 hold cells then stand after macro
-  outputs; a gate placement that also reads the read path's hold is open. Built without the macro
-  gate change (run `ports_second`, runs/recover_third.rst) the base signs off with 2,119 hold
-  buffers and 7,805.5 um2, but its `clk` skew reads 60.9 ps, over the 50 ps target.
-- The `clk` skew meets its 50 ps at 48.2 ps (48.7 in run `recover_third`), not the 40 ps aimed
-  at: each ECO round's tree balance is placed on estimates, and its delay buffers come out later
-  once routed (design review R21).
+  cell (runs/ports_first.rst). Release 1.1 has 408 of 493 input ports with two hold cells and 58
+  with three; run `recover_third` has 295 with one beside an input buffer sized as a delay cell, 175
+  with two and 2 with three. The kit's RVT delay cells were not tried.
+- Macro hold. Release 1.1 has 92 hold buffers before macro inputs (design review R20). Run
+  `recover_third` places the macro gates for 20 ps of input hold and has none there. Its record
+  counts 253 hold cells after macro outputs, by a script run by hand on its final database, which
+  is gone. On the final database of `resets_first`'s first build, with the same gate placement,
+  each hold cell's input followed back through buffers and hold cells comes from a port or an
+  undriven net (653) or from logic (1,578), none from a macro, and the read paths out of the macros
+  keep +86.5 ps of hold at FF; at the tree stage they read 92.5 to 135.7 ps. So the 253 are not
+  confirmed, and a gate placement that also guards the read path's hold (tried at the tree stage:
+  no gate moved) changes nothing on this base.
+- The `clk` skew met its 50 ps in release 1.1 at 48.2 ps, not the 40 ps aimed at (design review
+  R21).
 - The next release needs the integration notes to state the ports' changed input capacitance
   (runs/recover_third.rst) and `make signoff RELEASE=1` from a clean checkout.
 

@@ -121,6 +121,13 @@ is that net: its wire, not its driver, sets the gates' lateness, so it needs spl
 stage that sizes the gates' delays on the routed wire model, and the first round alone (54.5 ps)
 is the best reached.
 
+Two more second rounds were tried by hand on the first round's routed database, with estimates on
+the new nets only, and not routed. With no upsizing and BUFx2 delays ahead of the gates and leaves
+more than 18 ps early, the measure stays at 54.6 ps: each delayed leaf unloads its parent, and a
+sibling leaf (``clknet_leaf_101``, the buffer control) takes the minimum at 338.5 ps. With a BUFx4
+placed after each early leaf instead, so that its parent keeps its load, that leaf's registers came
+out about 57 ps later and the measure read 55.8 ps.
+
 
 The first build's final database
 --------------------------------

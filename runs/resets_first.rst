@@ -116,10 +116,17 @@ of 362 ps.
 The second round's ten upsized gates are lane 2's remaining ICGx2 gather-slot gates on that same
 sixteen-gate net; at ICGx8DC their clock pins load it further, and the gates already at ICGx8DC on
 it came out later (404.7 ps). The build was stopped before the clean-up. The flow at the head of
-the branch is this build's, so ``make`` reproduces a base that misses the skew target. What is left
-is that net: its wire, not its driver, sets the gates' lateness, so it needs splitting or a tree
-stage that sizes the gates' delays on the routed wire model, and the first round alone (54.5 ps)
-is the best reached.
+the branch is this build's, so ``make`` reproduces a base that misses the skew target, and the first
+round alone (54.5 ps) is the best reached.
+
+That delay-buffer net is short: ``delaybuf_10_clk`` (BUFx12) stands at (207.3, 118.3) um and its
+sixteen gates within x 207.6 to 215.7 um and y 113.9 to 134.7 um, on the first round's database.
+The lateness lies below each gate. Slot 0's ICGx8DC at (211.0, 121.0) um drives one BUFx12 at
+(209.1, 101.5) um, which drives two leaf buffers at y 93.4 to 94.0 um above the slot registers. The
+rounds' subtree balance upsizes buffers only above the gates, and gate sizing ends at ICGx8DC, so
+what is left is to let the balance upsize the buffers of a late gate's own subtree. Moving the
+gates past the delay buffer (build 3) put them on ``delaybuf_12_clk``'s net instead, whose driver
+lies elsewhere, which explains 440.2 ps.
 
 Two more second rounds were tried by hand on the first round's routed database, with estimates on
 the new nets only, and not routed. With no upsizing and BUFx2 delays ahead of the gates and leaves

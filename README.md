@@ -251,11 +251,13 @@ RTL has not been through sign-off. Open, and not sign-off misses:
 - Sign-off of the changed RTL (the registered reset copies, commit b0838a5). Its base meets setup
   and hold but not the 50 ps `clk` skew after the routed ECO rounds (run `resets_first`). The
   rounds balance on the extracted wires, but the changes they make are timed on estimates and came
-  out up to 8 ps later once routed, and lane 2's gather-slot gates hang on a long tree-stage delay
-  buffer net with sixteen gates, which neither a larger gate nor a larger driver speeds up and which
-  grew slower when the gates moved past it. Next: split that net, or size the tree stage's gate
-  delays on the routed wire model (`make calibrate-rc`), then `make signoff` to record all three
-  levels and `make signoff RELEASE=1` from a clean checkout.
+  out up to 8 ps later once routed. The latest registers are lane 2's gather slots. Their gates sit
+  together on a short tree-stage delay-buffer net (sixteen gates within 8 x 21 um), and the lateness
+  lies below each gate, in its own subtree (the gate, a BUFx12 20 um below it, two leaf buffers and
+  the slot registers), which the rounds' subtree balance does not enter: it upsizes buffers only
+  above the gates, and an ICGx8DC gate is as far as gate sizing goes. Next: let the rounds' balance
+  upsize the buffers of a late gate's own subtree, then `make signoff` to record all three levels
+  and `make signoff RELEASE=1` from a clean checkout.
 - `make reset-timing` fails on the design before the change only in its `rst_n` runs. Its `aresetn`
   runs pass on both designs, since the registers behind one clock gate see the gate's edge at once
   in its model, so a write that lands in part cannot show; that half of the fault rests on reading

@@ -123,8 +123,11 @@ That delay-buffer net is short: ``delaybuf_10_clk`` (BUFx12) stands at (207.3, 1
 sixteen gates within x 207.6 to 215.7 um and y 113.9 to 134.7 um, on the first round's database.
 The lateness lies below each gate. Slot 0's ICGx8DC at (211.0, 121.0) um drives one BUFx12 at
 (209.1, 101.5) um, which drives two leaf buffers at y 93.4 to 94.0 um above the slot registers. The
-rounds' subtree balance upsizes buffers only above the gates, and gate sizing ends at ICGx8DC, so
-what is left is to let the balance upsize the buffers of a late gate's own subtree. Moving the
+rounds' subtree balance upsizes buffers only above the gates, and gate sizing ends at ICGx8DC.
+Upsizing each late ICGx8DC gate's first subtree buffer to BUFx24, tried by hand on the first
+round's database (swaps only, so the estimate holds), made slot 0 later still: 410.4 ps against
+393.2, since the gate then drives a larger pin. What is left is to rebuild those subtrees, or to
+build them at the tree stage for the routed wires. Moving the
 gates past the delay buffer (build 3) put them on ``delaybuf_12_clk``'s net instead, whose driver
 lies elsewhere, which explains 440.2 ps.
 

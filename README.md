@@ -255,9 +255,11 @@ RTL has not been through sign-off. Open, and not sign-off misses:
   together on a short tree-stage delay-buffer net (sixteen gates within 8 x 21 um), and the lateness
   lies below each gate, in its own subtree (the gate, a BUFx12 20 um below it, two leaf buffers and
   the slot registers), which the rounds' subtree balance does not enter: it upsizes buffers only
-  above the gates, and an ICGx8DC gate is as far as gate sizing goes. Next: let the rounds' balance
-  upsize the buffers of a late gate's own subtree, then `make signoff` to record all three levels
-  and `make signoff RELEASE=1` from a clean checkout.
+  above the gates, and an ICGx8DC gate is as far as gate sizing goes. Upsizing a late gate's first
+  subtree buffer to BUFx24 made slot 0 later still on estimates (410 ps against 393), since the gate
+  then drives a larger pin. Next: rebuild the late gates' subtrees, or build them at the tree stage
+  for the routed wires, then `make signoff` to record all three levels and `make signoff
+  RELEASE=1` from a clean checkout.
 - `make reset-timing` fails on the design before the change only in its `rst_n` runs. Its `aresetn`
   runs pass on both designs, since the registers behind one clock gate see the gate's edge at once
   in its model, so a write that lands in part cannot show; that half of the fault rests on reading

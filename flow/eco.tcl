@@ -111,10 +111,15 @@ begin_edits $round
 
 # Balance the clk tree on the extracted wires
 # The gate trees are sparse and their long wires came out later than estimated, so subtrees are
-# balanced again here with the gated registers counted.
+# balanced again here with the gated registers counted. A later round only delays what is early
+# (below): a larger buffer or gate loads the net above it, which several gates share, and on the
+# first round's wires the upsizing of a second subtree and gate balance made the latest
+# registers later (392.8 to 408.6 ps), while the excess over the mean was one early gate's.
 source $flow_dir/tree_balance.tcl
-set ::subtree_through_gates 1
-balance_subtrees 9.0 18.0 28.0 BUFx4_ASAP7_75t_L 1 0
+if {$round eq "7_eco"} {
+  set ::subtree_through_gates 1
+  balance_subtrees 9.0 18.0 28.0 BUFx4_ASAP7_75t_L 1 0
+}
 step_done $round tree_balance
 
 # Balance the gate trees and the register leaves
@@ -122,7 +127,7 @@ step_done $round tree_balance
 # trees still came out 25 to 35 ps early or late, and a few register leaves 20 to 30 ps early or
 # late. Offsets are measured once, before any change, and every change keeps the tree's nets: an
 # early gate or leaf (over 20 ps in the first round, 18 in the second) gets a BUFx2 ahead of it
-# (about 30 ps on these wires), and a late gate is upsized, since its ICGx1 drives a whole subtree (ICGx2 takes about 13 ps off and ICGx8DC about
+# (about 30 ps on these wires), and in the first round a late gate is upsized, since its ICGx1 drives a whole subtree (ICGx2 takes about 13 ps off and ICGx8DC about
 # 24 ps): one step, or two from ICGx1 when it is more than 19 ps late, and never down. Above a late leaf, the tree builder's dummy loads on the driving net are made the
 # smallest; a larger leaf buffer would load that net more and come out later still.
 set gaps [gate_gaps]
@@ -146,7 +151,7 @@ dict for {gate gap} $gaps {
   if {$gap > $early} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $gate/CLK] -buffer_name gate_delay
     incr delays
-  } elseif {$gap < -9.0} {
+  } elseif {$gap < -9.0 && $round eq "7_eco"} {
     set inst [[ord::get_db_block] findInst $gate]
     set step [lsearch $gate_sizes [[$inst getMaster] getName]]
     if {$step >= 0 && $step < [llength $gate_sizes] - 1} {

@@ -79,6 +79,25 @@ proc spare_near {point master} {
   return [lindex $best 1]
 }
 
+# A net whose driver lies more than twice the spare reach from a point gets a spare buffer beside
+# its driver and a repeater each repeat_step along the way, so that the slew stays within its limit
+proc drive_way {net point name} {
+  set source [[driver $net] getInst]
+  lassign [centre $source] x y
+  lassign $point px py
+  set way [expr {(abs($x - $px) + abs($y - $py)) / double($::dbu)}]
+  if {$way <= 2 * $::spare_reach} { return $net }
+  set net [make_gate BUF [list $net] ${name}_buffer [list $source]]
+  set stages [expr {int(ceil($way / $::repeat_step)) - 1}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {$stage / double($stages + 1)}]
+    set spot [list [expr {$x + ($px - $x) * $share}] [expr {$y + ($py - $y) * $share}]]
+    set net [make_gate BUF [list $net] ${name}_repeater_$stage [list [spare_near $spot BUFx2]]]
+  }
+  puts [format "pnc: change 2 drives %s over %.1f um through %d spare buffers" $name $way [expr {$stages + 1}]]
+  return $net
+}
+
 # Change 2, late-phase flag in STATUS bit 4
 # The flag is a free spare flop on a clk leaf, already in its scan chain, so only its D and its
 # output are wired: late_phase <= ~core_reset_copy & (late_phase & ~clear | hold != 0), and the read of
@@ -167,8 +186,15 @@ proc change_2 {} {
   # The request nets are tapped at the copies of their buffer trees with the shortest new route
   set point [centre $response]
   set address [lmap bit {0 1 2 3 4 5 6 7 8 9} { nearest_copy [named_net "request_address\[$bit\]"] $point 1 }]
-  set toggles [lmap name {request_toggle response_toggle} { nearest_copy [named_net $name] $point 1 }]
-  set pending [make_gate XOR2 $toggles eco2_read_toggle $near]
+  # The two toggles are compared beside their own drivers, and the difference travels to the read
+  # register through a spare buffer and repeaters: tapping each toggle from the read register gave
+  # each some 200 um of new route, and the base's weak toggle inverter then broke its slew limit
+  # and the register block's own read path its setup.
+  set toggle_nets [lmap name {request_toggle response_toggle} { named_net $name }]
+  set toggle_point [centre [[driver [lindex $toggle_nets 0]] getInst]]
+  set toggles [lmap net $toggle_nets { nearest_copy $net $toggle_point 1 }]
+  set pending [make_gate XOR2 $toggles eco2_read_toggle [lmap net $toggles { [driver $net] getInst }]]
+  set pending [drive_way $pending $point eco2_read_toggle]
   set read [make_gate NOR2 [lmap name {request_write axi_reset_copy} { nearest_copy [named_net $name] $point 1 }] eco2_read_plain $near]
   set high_98 [make_gate NOR2 [lrange $address 8 9] eco2_read_a98 $near]
   set high_76 [make_gate NOR2 [lrange $address 6 7] eco2_read_a76 $near]

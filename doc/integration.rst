@@ -88,6 +88,32 @@ function are those of release 1.0. What changes for the chip top:
   sequential 8.59 and combinational 6.25 mW, of which 1.24 mW is the standard cells' leakage.
 - IR drop. 0.84% on VDD and 0.90% on VSS inside the block (release 1.0: 1.59% and 1.46%).
 
+Release 1.2 at the chip top
+---------------------------
+
+Release 1.2 is the design of run ``resets_second`` (figures below), once its release run from a
+clean checkout passes. It takes the place of release 1.1 without a change at the chip top's pins: the outline, every pin's name, layer and
+position (``make pins-check``: 1,098 of 1,098 signal pins equal to release 1.0's), both SDC files
+and the function at the ports in operation are those of release 1.1. What changes:
+
+- Resets. Each synchronized reset also drives a registered copy in its own clock domain, which the
+  register block and the AXI4-Lite side's request and SLVERR logic take, so the register block
+  enters and leaves reset two edges after the rest of its domain. The interface description,
+  "Resets", gives the outcomes at the ports; the minimum reset lengths are unchanged.
+- Clock insertion delay. The slow view gives ``clk`` a clock-tree path of 195.1 to 392.2 ps and
+  ``aclk`` 337.6 to 349.9 ps; the fast view ``clk`` 118.6 to 260.7 ps and ``aclk`` 213.8 to
+  221.8 ps (the short end of ``clk`` is the macros' clock pins, which lead the registers by
+  design). The mean register arrival at SS is 363.3 ps on ``clk`` and 348.5 ps on ``aclk``
+  (release 1.1: 365.0 and 354.1 ps), so balance the chip's two roots to the new views.
+- Input capacitance. Each input port's first cell and wire changed with the rebuilt layout. The
+  slow view gives 0.6 to 2.0 fF on ``host_in``, 0.8 to 4.5 fF on ``s_axis_tdata``, 1.0 to 3.0 fF on
+  ``ptrs_phase``, at most 1.6 fF on the AXI4-Lite inputs (0 on the address and data bits that the
+  block does not read), 0.8 to 16.5 fF on ``scan_in``, 16.2 fF on ``scan_en``, 8.1 fF on
+  ``test_mode``, 5.7 fF on ``clk`` and 0.9 fF on ``aclk``. Take the values from the Liberty views.
+- Power and IR drop. Sign-off reads 60.77 mW at TT on the workload (release 1.1: 61.01 mW): macros
+  39.35 mW, clock 6.70, sequential 8.59 and combinational 6.14 mW, of which 1.24 mW is the
+  standard cells' leakage; the static IR drop inside the block is 1.24% on VDD and 1.01% on VSS.
+
 Metal-only revisions
 --------------------
 
@@ -131,7 +157,10 @@ register read, where one OR2 joins it to ``response_data[4]``. The new load on t
 the buffer leaf nearest to the flag. The read decode's loads on the request nets tap, in each net's
 buffer tree, the copy whose new route is shortest (its half-perimeter plus the way to the read
 register), because every tapped net is routed anew: the request nets run as long trunks past the
-read register, and a trunk routed anew came out slower. The flop is already in a scan chain, so only its D
+read register, and a trunk routed anew came out slower. The request and response toggles are compared
+beside their own drivers, in the middle of the block, and the difference travels to the read
+register through a spare buffer and a repeater every 80 um, so that neither toggle net gains a long
+new route. The flop is already in a scan chain, so only its D
 input and its output are rewired, and the chains of the base shift unchanged through every
 revision (``make eco2-scan``).
 

@@ -579,7 +579,11 @@ upsized a step, one whose registers arrive early gets a delay buffer ahead of it
 of its registers leaves the band. Each clock gate then joins the balance: an early gate gets delay
 buffers ahead of its clock input, and a late one takes its clock from one tree level higher. The
 spare flops hang on the nearest ungated register leaf instead of forming clusters of their own in
-the spare columns.
+the spare columns. On the routed database the first timing ECO round balances the subtrees again on
+the extracted wires, with the gated registers counted, gives a delay buffer to each gate or
+register leaf more than 20 ps early and upsizes each gate more than 9 ps late; the second round
+only delays what is more than 18 ps early, since a larger cell loads the net above it, which
+several gates share.
 
 Each macro's clock gate is the kit's strongest (ICGx8DC), since it drives the macro's 25 fF clock
 pin, and stands at that pin. It takes its clock from the clock input of the nearest gather-slot gate
@@ -676,8 +680,9 @@ so close together that a newer entry replaces the one of a centre before the cen
 The flag is sticky. A write with bit 4 set clears it, and a core reset clears it. When a hold and a
 write that clears the flag fall in the same ``clk`` cycle, the set wins and the flag stays set. The
 flag has no counter. It is a spare flop on a ``clk`` leaf, outside the clock gate of the other status
-flags, with gates for the OR of the four hold nets, the clear and the read: 26 spare cells in the
-layout, the buffers on the flag's way to the register read included (run ``revisions_first``).
+flags, with gates for the OR of the four hold nets, the clear and the read: 30 spare cells in the
+layout of run ``resets_second``, the buffers on the flag's way to the register read and on the
+request toggles' difference included (26 in run ``revisions_first``).
 
 The testbench of each revision runs the base runs with vectors from the revision's model, and adds
 the run ``quality`` (both revisions) and the run ``late_phase`` (``pnc_eco2``). The run

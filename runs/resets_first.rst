@@ -115,9 +115,8 @@ of 362 ps.
 
 The second round's ten upsized gates are lane 2's remaining ICGx2 gather-slot gates on that same
 sixteen-gate net; at ICGx8DC their clock pins load it further, and the gates already at ICGx8DC on
-it came out later (404.7 ps). The build was stopped before the clean-up. The flow at the head of
-the branch is this build's, so ``make`` reproduces a base that misses the skew target, and the first
-round alone (54.5 ps) is the best reached.
+it came out later (404.7 ps). The build was stopped before the clean-up. In this run the first round
+alone (54.5 ps) was the best reached; run ``resets_second`` keeps it and changes the second round.
 
 That delay-buffer net is short: ``delaybuf_10_clk`` (BUFx12) stands at (207.3, 118.3) um and its
 sixteen gates within x 207.6 to 215.7 um and y 113.9 to 134.7 um, on the first round's database.

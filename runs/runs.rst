@@ -244,8 +244,19 @@ uncertainty. A dash means the stage was not reached.
      - -
      - -
      - -
+   * - resets_second
+     - 8aeb800, 4ee2f0c
+     - the base on the reset copies with a second ECO round that only delays what is early (skew
+       47.4 ps at SS), both revisions on it, every level recorded by ``make signoff`` (SIGNOFF PASS
+       at all three, ``pnc_eco2`` after its remapping)
+     - +24.8 ps at each level
+     - 0
+     - +16.0 ps (SS), +5.1 ps (FF); ``pnc_eco2`` +4.8 ps (FF)
+     - 0
+     - deck passed at each level; XOR 0 of 33 layers per revision
+     - 7,818.8 um2 (sign-off), 57,069 cells; 60.77 mW; 2,215 hold buffers
 
 Records: ``synth_first.rst``, ``place_first.rst``, ``groute_first.rst``, ``route_first.rst``,
 ``close_first.rst``, ``clean_first.rst``, ``revisions_first.rst``, ``release_first.rst``, ``recover_first.rst``,
 ``recover_second.rst``, ``release_second.rst``, ``ports_first.rst``, ``recover_third.rst``,
-``resets_first.rst``.
+``resets_first.rst``, ``resets_second.rst``.

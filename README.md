@@ -7,85 +7,73 @@ a phase for every sample and derotates it with one complex multiply per lane. Tw
 carry the transmit precoder's 384-bit bus across the block. The design is about 50,000 cells and
 nine SRAMs.
 
-![Routed pnc, M2 to M7 of the final GDS of the release run release_second](runs/release_second.png)
+![Routed pnc, M2 to M7 of the final GDS of run resets_second](runs/resets_second.png)
 
-**Release 1.1 is commit 99ba33c: `pnc`, `pnc_eco1` and `pnc_eco2` are signed off.** `make signoff
-RELEASE=1` from a clean checkout with an empty build folder (run `release_second`,
-runs/release_second.rst) built the base to GDS and both metal-only revisions on its final database,
-and `signoff run --release` answered **SIGNOFF PASS** at each level (`pnc` 29 checks passed,
-`pnc_eco1` 30, `pnc_eco2` 30), its `record` check equal to the committed record at each level, every
-own check passed, and each revision's base-layer XOR shows no difference on any of the 33 layers
-below M1. Release 1.1 has release 1.0's function, constraints, outline and pins, at 61.01 mW in
-place of 85.85 mW; the section "Release 1.1" below gives both releases side by side.
-
-**The RTL has changed since release 1.1, and the changed design is not signed off.** Releases 1.0
-and 1.1 take each synchronized reset as it stands in the other clock domain (design review R23): a
-read waiting for the core when `rst_n` falls can be answered twice or with stale data. Commit
-b0838a5 corrects this with registered reset copies (see "RTL freeze"). The base rebuilt on it (run
-`resets_first`, runs/resets_first.rst) meets setup and hold in function mode on its extracted wires,
-but its `clk` skew after the routed ECO rounds is over the 50 ps target (65.4 ps with the rounds of
-b0838a5, 54.5 ps after the first round with the gate balance of cb12334, and 61.6 ps after the
-second round of the flow at the head, 8e63979), so neither it nor the revisions on it have been
-through sign-off. Until they are, release 1.1 is the signed-off design, with the reset fault.
-
-**Release 1.0 was commit 0da0cbb.** `make signoff
-RELEASE=1` in a fresh clone with an empty build folder (run `release_first`, runs/release_first.rst)
-built the base to GDS and both metal-only revisions on its final database, and `signoff run
---release` answered **SIGNOFF PASS** at each level: `pnc` 29 checks passed, `pnc_eco1` 30 and
-`pnc_eco2` 30, every own check passed, and each revision's base-layer XOR shows no
-difference on any of the 33 layers below M1. `pnc_eco1` carries change 1 (a low-quality measurement
-is skipped and the slope across it held at zero) on 32 spare cells; `pnc_eco2` carries changes 1 and
-2 (the sticky late-phase bit, `STATUS` bit 4) on 58 spare cells. Both are metal-only: no cell is
-added, removed, resized or moved, and sign-off's `frozen` check holds the base layers, placement,
-clock tree, pins and outline to the base's final database.
+**The design on the registered reset copies is signed off at all three levels.** Run
+`resets_second` (runs/resets_second.rst) built the base at commit 8aeb800 and both metal-only
+revisions on its final database, `pnc_eco2` with the mapping of commit 4ee2f0c, and `signoff run
+--record` answered **SIGNOFF PASS** at `pnc` (28 checks passed), `pnc_eco1` (29) and `pnc_eco2`
+(29); every own check passed, and each revision's base-layer XOR shows no difference on any of the
+33 layers below M1. Each synchronized reset now reaches the other clock domain through a registered
+copy (design review R23, "RTL freeze" below). A release is the same sign-off with `--release` from
+a clean checkout, compared with this record; until one passes, release 1.1 (99ba33c) is the last
+release, and it carries the reset fault.
 
 The kit has only a typical model of each SRAM, which the block reads at both corners with a 0.90
 early and 1.10 late derate. Every setup and hold figure in this file includes the paths that start
 or end at a macro pin, and for those paths it is an estimate on that model: setup and hold into the
 macro inputs at SS and FF, and hold after the macro outputs at FF. Rows that give setup or hold are
-marked "(macro paths estimated)". `make sta-extracted` reports the macro paths apart; the releases'
-reports were not kept, and the figures of run `resets_first` below give them.
+marked "(macro paths estimated)". `make sta-extracted` reports the macro paths apart (run
+`resets_second`: hold into the macro inputs +30.0 ps and after the macro outputs +90.4 ps at FF).
 
-Release 1.0's figures against the targets:
+The design's figures against the targets (run `resets_second`, commits 8aeb800 and 4ee2f0c, `make
+signoff` with `signoff run --record`; sign-off's figures are in runs/signoff.csv):
 
-| Target | Limit | Measured | Commit, run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off verdict, `pnc` | SIGNOFF PASS | SIGNOFF PASS (29 passed) | 0da0cbb, `release_first` |
-| Bench: every run on the RTL | pass | 14 of 14 items | 0da0cbb, `release_first` sign-off |
-| Bench on the synthesized and final netlists | pass | 20 of 20 items | 0da0cbb, `release_first` sign-off (`gatesim`) |
-| Throughput, output samples per 1,000 cycles | at least 925.0 | 925.22 | 0da0cbb, `release_first` sign-off |
-| Latency beyond five symbols | at most 24 cycles | 12 cycles | 0da0cbb, `release_first` sign-off |
-| Coverage and mutants | the limits of signoff/pnc.limits.toml | pass | 0da0cbb, `release_first` sign-off |
-| Setup, every mode, SS with OCV, extracted (macro paths estimated) | no negative slack | +10.8 ps | 0da0cbb, `release_first` sign-off |
-| Hold, every mode, SS, TT and FF, extracted (macro paths estimated) | no negative slack | +13.8, +16.5 and +4.0 ps | 0da0cbb, `release_first` sign-off |
-| Port registers from their mean clock arrival | within 5% of the period (47.1 ps) | 42.5 ps at SS, 0 of 981 over | 0da0cbb, `release_first` sign-off (`clocks`) |
-| Clock pin slew at TT | at most 60 ps | 31.1 ps, 0 of 7,451 pins over | 0da0cbb, `release_first` sign-off (`clocks`) |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass; worst slew 315.9 ps of 320 | 0da0cbb, `release_first` sign-off (`electrical`) |
-| Register tree, SS extracted | skew about 40 ps aimed at | skew 114.1 ps, mean `clk` 343.9 ps, mean `aclk` 333.4 ps | 0da0cbb, `release_first`, second ECO round report |
-| Hold buffers | under 5% of cells aimed at | 5,222 (8.7% of 60,001): 497 scan input, 1,479 function data, 1,050 port, 2,196 macro input | 0da0cbb, `release_first`, `make hold-report` |
-| Global route overflow | none | 0 on every layer | 0da0cbb, `release_first` |
-| Router violations | none | 0 after the clean-up stage (8 after the second ECO round) | 0da0cbb, `release_first` |
-| DRC of the final layout | the kit's deck | 258 rules on 126 of the die's 630 windows, no marker in the judged rules (48,191 in 18 rules that stock blocks break too, not judged) | 0da0cbb, `release_first` sign-off (`drc`) |
-| LVS of the final layout | clean | clean | 0da0cbb, `release_first` sign-off |
-| Static IR drop per rail | at most 3% | VDD 1.59%, VSS 1.46% | 0da0cbb, `release_first` sign-off (`ir`) |
-| Power, TT, workload | recorded | 85.85 mW | 0da0cbb, `release_first` sign-off |
-| Outline | die 58,230 to 58,240 um2 | 341.28 x 170.64 um (58,236 um2) | 0da0cbb, `release_first`, `make check-final` |
-| Utilization at floorplan, and final | 52% at floorplan | 52.1%, and 54.6% routed | 0da0cbb, `release_first`, `make check-final` |
-| SLVT share | at most 35% of cells | 0.9% (530 of 60,001) | 0da0cbb, `release_first`, `make slvt-final` |
-| Spare cells | at least 2% of cell area, every point within 20 um | 2.61% (106 groups, 211.7 um2), farthest point 19.9 um | 0da0cbb, `release_first`, `make check-final` |
-| Scan shift through every chain | all 8 chains | 8 of 8 on the final netlist | 0da0cbb, `release_first`, `make scan-sim-final` |
-| No control output unknown after reset (Icarus) | none | none | 0da0cbb, `release_first`, `make xcheck` |
-| Sign-off verdict, `pnc_eco1` and `pnc_eco2` (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed each | 0da0cbb, `release_first` |
-| `pnc_eco1`: setup at SS, hold at SS, TT and FF (macro paths estimated) | no negative slack | +10.7 ps; +13.8, +16.5 and +4.0 ps | 0da0cbb, `release_first` sign-off |
-| `pnc_eco2`: setup at SS, hold at SS, TT and FF (macro paths estimated) | no negative slack | +5.4 ps; +13.7, +16.5 and +4.0 ps | 0da0cbb, `release_first` sign-off |
-| Revisions: routed netlist against the patched RTL | equivalent | 6 of 6 items each | 0da0cbb, `release_first` sign-off (`equiv`) |
-| Revisions: base layers, placement, clock tree, pins, outline | unchanged | 11 of 11 items each | 0da0cbb, `release_first` sign-off (`frozen`) |
-| Revisions: base-layer XOR against the base | no difference | 0 on each of 33 layers, each (runs/pnc_eco1_xor.txt, runs/pnc_eco2_xor.txt) | 0da0cbb, `release_first`, `make xor` |
-| `pnc_eco1`: spare cells, nets rerouted, router violations | none left | 32 in 6 groups, 79, 0 | 0da0cbb, `release_first`, `make eco1-layout` |
-| `pnc_eco2`: spare cells, nets rerouted, router violations | none left | 58 in 13 groups, 136, 0 | 0da0cbb, `release_first`, `make eco2-layout` |
-| Revisions: scan shift through every chain | all 8 chains | 8 of 8 each | 0da0cbb, `release_first`, `make eco1-scan`, `make eco2-scan` |
-| Revisions: DRC and LVS of the final layouts | clean | clean in the judged rules (258 rules on 126 of 630 windows; LVS ok) | 0da0cbb, `release_first` sign-off |
-| CI (`make ci` through `.ci/run`, empty HOME) | 20 minutes aimed at | passes (10 passed) in 15.9 min from a fresh clone with an empty build folder | b646c03 |
+| Sign-off verdicts, `pnc`, `pnc_eco1`, `pnc_eco2` | SIGNOFF PASS | SIGNOFF PASS (28, 29, 29 passed; `record` not compared in a recording run) | sign-off |
+| Bench: every run on the RTL; on the synthesized and final netlists | pass | 14 of 14; 20 of 20 | sign-off (`bench`, `gatesim`) |
+| Throughput, output samples per 1,000 cycles | at least 925.0 | 925.22 | sign-off |
+| Latency beyond five symbols | at most 24 cycles | 12 cycles | sign-off |
+| Coverage and mutants | the limits of signoff/pnc.limits.toml | pass (one survivor, listed under "Open items") | sign-off |
+| Setup, both modes, SS, TT, FF, OCV, extracted (macro paths estimated) | no negative slack | +24.8, +246.5, +319.8 ps | sign-off (`slack`) |
+| Hold, both modes, SS, TT, FF, extracted (macro paths estimated) | no negative slack | +16.0, +11.7, +5.1 ps | sign-off (`slack`) |
+| Port registers from their mean clock arrival | within 5% of the period (47.1 ps) | 24.6, 31.3 and 36.3 ps at SS, TT and FF; 0 of 982 over | sign-off (`clocks`) |
+| `clk` register skew at SS extracted | at most 50 ps, 40 aimed at | 47.4 ps (met; 40 not reached); sign-off's `clock_skew_ns`, the worst corner (FF), 54.0 ps | flow's report of the final database; sign-off |
+| `clk` and `aclk` mean latency at SS | - | 363.3 and 348.5 ps | flow's report |
+| Clock pin slew at TT | at most 60 ps | 28.1 ps, 0 of 7,455 pins over | sign-off (`clocks`) |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits, 5% inside aimed at | pass; worst slew 285.4 of 320 ps (10.8% inside), capacitance 16.7 of 23.0 fF | sign-off (`electrical`) |
+| Power at TT on the workload | at most 65 mW (release 1.1's target) | 60.77 mW: macros 39.35, clock 6.70, sequential 8.59, combinational 6.14 (standard-cell leakage 1.24 inside the last three) | sign-off (`power`) |
+| Static IR drop per rail | at most 3% | VDD 1.24%, VSS 1.01% | sign-off (`ir`) |
+| Hold buffers, share of standard cells | under 5% | 2,215 (3.9% of 57,069): 642 port, 1,188 function data, 385 scan input, 0 macro input | `make hold-report` |
+| Standard-cell area, cells | below release 1.0's 8,065.6 um2 | 7,818.8 um2, 57,069 placed cells (50,054 synthesized) | sign-off |
+| Global route overflow; router violations | none | 0 on every layer; 0 after routing, each ECO round and the clean-up | flow |
+| DRC of the final layouts | the kit's deck | pass at each level: 258 rules on 126 of the die's 630 windows; 48,148 markers in 17 rules that stock blocks break too are not judged (sign-off's note) | sign-off (`drc`) |
+| LVS of the final layouts | clean | clean at each level | sign-off (`lvs`) |
+| Outline | die 58,230 to 58,240 um2 | 341.28 x 170.64 um (58,236 um2) | sign-off (`goals`), `make check-final` |
+| Utilization at floorplan, and final | 52% at floorplan | 52.1%, and 54.2% routed | `make check-final` |
+| SLVT share | at most 35% of cells | 1.1% (653 of 57,069) | `make slvt-final` |
+| Spare cells | at least 2% of cell area, every point within 20 um | 2.69% (106 groups, 211.7 um2), farthest point 19.9 um | `make check-final` |
+| Pins against release 1.0's | all equal | 1,098 of 1,098 | `make pins-check` |
+| Scan shift through every chain; no control output unknown after reset | 8 of 8; none | 8 of 8 at each level; none | `make scan-sim-final`, `eco1-scan`, `eco2-scan`, `make xcheck` |
+| Reset assertion across the clock domains | the interface description's "Resets" | 3,765 trials, none failed (106 fail on the design before the change) | `make reset-timing`, `make reset-timing-bad` |
+| Revisions: spare cells, nets rerouted, router violations | none left | `pnc_eco1` 32 cells, 80 nets, 0; `pnc_eco2` 62 cells, 142 nets, 0 | `make eco1-layout`, `make eco2-layout` |
+| Revisions: setup at SS; hold at FF (macro paths estimated) | no negative slack, setup at least the base's | `pnc_eco1` +24.8, +5.1 ps; `pnc_eco2` +24.8, +4.8 ps | sign-off |
+| Revisions: routed netlist against the patched RTL; base layers, placement, tree, pins, outline | equivalent; unchanged | pass at each revision (`equiv`, `frozen`) | sign-off |
+| Revisions: base-layer XOR against the base | no difference | 0 on each of 33 layers, each | `make xor` |
+| CI (`make ci` through `.ci/run`, empty HOME) | 20 minutes aimed at | 12 of 12 passed in 29.1 min, at the lowest priority beside a base build, so its time says nothing of the 20 minutes aimed at | 42bb5b1 |
+
+Two of the project's own checks stand in for targets that the sign-off command does not measure:
+`make check-final` (outline, utilization, keep-outs, pin sides, macro orientation, spare-cell area
+and reach, routing layers and the grid's M7 straps) and `make slvt-final`. Both run on the final
+database in `make signoff`, with the scan shift, the four-state simulation, the reset assertion
+check, the flow's extracted timing (`make sta-extracted`) and the hold buffer report
+(`make hold-report`).
+
+Release 1.0 was commit 0da0cbb (run `release_first`, runs/release_first.rst), and release 1.1 commit
+99ba33c (run `release_second`, runs/release_second.rst); each stays buildable from its commit: in a
+clean clone, `git checkout COMMIT` and `make signoff RELEASE=1` with an empty `build/` rebuild it and
+compare it with its own record. Both carry the reset fault of design review R23.
 
 ## Release 1.1
 
@@ -126,12 +114,6 @@ signoff RELEASE=1` with an empty `build/` rebuild it and compare it with its own
 | Revisions: XOR below M1, scan shift | no difference, 8 of 8 chains | 0 of 33 layers, 8 of 8, each | 0 of 33 layers, 8 of 8, each |
 | CI (`.ci/run`, empty HOME, fresh clone) | 20 minutes aimed at | 15.9 min (b646c03) | 16.3 min, 10 passed (99ba33c) |
 
-Two of the project's own checks stand in for targets that the sign-off command does not measure:
-`make check-final` (outline, utilization, keep-outs, pin sides, macro orientation, spare-cell area
-and reach, routing layers and the grid's M7 straps) and `make slvt-final`. Both run on the final
-database in `make signoff`, with the scan shift, the four-state simulation, the flow's extracted
-timing (`make sta-extracted`) and the hold buffer report (`make hold-report`).
-
 ### After release 1.1
 
 Run `recover_third` (runs/recover_third.rst, commit 9fcc15e) rebuilt the base with each input
@@ -152,17 +134,13 @@ runs/signoff.csv: SIGNOFF PASS (28, 29, 29 passed). It is not a release; release
 | Static IR drop, VDD and VSS | 0.84%, 0.90% | 1.19%, 1.00% |
 | Revisions: spares, nets; XOR; scan shift | 33 and 60, 82 and 138; 0 of 33; 8 of 8 | the same |
 
-Run `resets_first` (runs/resets_first.rst) rebuilt the base from an empty build folder on the
-registered reset copies (commit b0838a5) and ran its routed ECO rounds four times, on three
-changes to their clock balance. None reached sign-off. The flow at the head of the branch is build
-4's.
-
-| Build | ECO rounds | `clk` skew, SS extracted | Other figures |
-|---|---|---|---|
-| 1 | as in release 1.1 (b0838a5) | 82.8 ps routed, 69.4 after the first round, 65.4 after the second and in the final database | final database, function mode, `make sta-extracted` (macro paths estimated): setup +24.7 ps at SS; hold +9.4, +9.1 and +3.9 ps at SS, TT and FF; hold after the macro outputs +86.5 ps at FF, into the macro inputs +29.8 ps at FF and +91.7 ps at SS; setup into the macros +207.6 ps at SS |
-| 2 | gate and leaf balance (cb12334) | 54.5 ps after the first round; the second chose sizes from the gap alone and was stopped at 66.5 ps on its estimates | - |
-| 3 | late gates moved past a delay buffer (02f87d2) | 94.5 ps after the second round; stopped | - |
-| 4 | no move; the second round delays groups over 18 ps early (8e63979) | 54.5 ps after the first round, 61.6 ps after the second (its upsized gates on lane 2's shared net came out later); stopped before the clean-up | second round, routed: setup +24.8 ps at SS, hold -7.6 ps at FF before the clean-up |
+Run `resets_first` (runs/resets_first.rst) rebuilt the base on the registered reset copies
+(commit b0838a5) and ran its routed ECO rounds in four builds: the `clk` skew came out at 65.4 ps
+with the rounds of release 1.1, 54.5 ps after a first round that also balances the gate trees and
+register leaves (commit cb12334), and later again when the second round upsized gates on a net
+that several gates share (61.6 ps) or moved them (94.5 ps). Run `resets_second`
+(runs/resets_second.rst, commit 8aeb800) keeps that first round and lets the second only delay
+what is early: 47.4 ps at SS.
 
 CI at commit 42bb5b1 (`.ci/run` in a fresh clone, empty HOME) passed, 12 of 12, in 29.1 minutes at
 the lowest priority beside a base build, so its time says nothing of the 20 minutes aimed at.
@@ -245,21 +223,9 @@ sign-off tool. Nothing else is fetched.
 
 ## Open items
 
-Nothing stands in signoff/pending: release 1.1 passed sign-off at all three levels, and the changed
-RTL has not been through sign-off. Open, and not sign-off misses:
+Nothing stands in signoff/pending: the design passed sign-off at all three levels (run
+`resets_second`). Open, and not sign-off misses:
 
-- Sign-off of the changed RTL (the registered reset copies, commit b0838a5). Its base meets setup
-  and hold but not the 50 ps `clk` skew after the routed ECO rounds (run `resets_first`). The
-  rounds balance on the extracted wires, but the changes they make are timed on estimates and came
-  out up to 8 ps later once routed. The latest registers are lane 2's gather slots. Their gates sit
-  together on a short tree-stage delay-buffer net (sixteen gates within 8 x 21 um), and the lateness
-  lies below each gate, in its own subtree (the gate, a BUFx12 20 um below it, two leaf buffers and
-  the slot registers), which the rounds' subtree balance does not enter: it upsizes buffers only
-  above the gates, and an ICGx8DC gate is as far as gate sizing goes. Upsizing a late gate's first
-  subtree buffer to BUFx24 made slot 0 later still on estimates (410 ps against 393), since the gate
-  then drives a larger pin. Next: rebuild the late gates' subtrees, or build them at the tree stage
-  for the routed wires, then `make signoff` to record all three levels and `make signoff
-  RELEASE=1` from a clean checkout.
 - `make reset-timing` fails on the design before the change only in its `rst_n` runs. Its `aresetn`
   runs pass on both designs, since the registers behind one clock gate see the gate's edge at once
   in its model, so a write that lands in part cannot show; that half of the fault rests on reading
@@ -278,7 +244,8 @@ RTL has not been through sign-off. Open, and not sign-off misses:
   the port's own path: about 42 ps, up to 60, above the 28 to 34 ps of the kit's largest LVT delay
   cell (runs/ports_first.rst). Release 1.1 has 408 of 493 input ports with two hold cells and 58
   with three; run `recover_third` has 295 with one beside an input buffer sized as a delay cell, 175
-  with two and 2 with three. The kit's RVT delay cells were not tried.
+  with two and 2 with three; run `resets_second` 347 with one and 120 with two. The kit's RVT delay
+  cells were not tried.
 - Macro hold. Release 1.1 has 92 hold buffers before macro inputs (design review R20). Run
   `recover_third` places the macro gates for 20 ps of input hold and has none there. Its record
   counts 253 hold cells after macro outputs, by a script run by hand on its final database, which
@@ -287,10 +254,11 @@ RTL has not been through sign-off. Open, and not sign-off misses:
   undriven net (653) or from logic (1,578), none from a macro, and the read paths out of the macros
   keep +86.5 ps of hold at FF; at the tree stage they read 92.5 to 135.7 ps. So the 253 are not
   confirmed, and a gate placement that also guards the read path's hold (tried at the tree stage:
-  no gate moved) changes nothing on this base.
-- The `clk` skew met its 50 ps in release 1.1 at 48.2 ps, not the 40 ps aimed at (design review
-  R21).
-- The next release needs the integration notes to state the ports' changed input capacitance
-  (runs/recover_third.rst) and `make signoff RELEASE=1` from a clean checkout.
+  no gate moved) changes nothing on this base. Run `resets_second` has no hold buffer before a macro input, and its
+  macro paths keep +30.0 ps of input hold and +90.4 ps of hold after the outputs at FF.
+- The `clk` skew meets its 50 ps at SS (47.4 ps), not the 40 ps aimed at (design review R21), and
+  reads 54.0 ps at FF, where the specification sets no bound. The latest registers are lane 2's
+  gather slots and the register block's counter gates (388 to 393 ps at SS), late below their own
+  gates, where the ECO rounds do not reach.
 
 `runs/runs.rst` lists what has run.

@@ -267,9 +267,9 @@ data.
        on timed paths; the direct resets reach only registers of their own domain that they clear,
        and the clock gates in front of registers without reset
      - ``make reset-timing`` (each reset's loads on delays within its 470 ps bound, falls swept in
-       10 ps steps), which fails on the design before the change in its ``rst_n`` runs
-       (``make reset-timing-bad``); its ``aresetn`` runs pass on both designs, since the model has
-       no skew between the registers behind one gate, so the partial write is shown by reading
-       the RTL only; bench runs ``reset_core``, ``reset_axi`` and ``reset_transfer``; sign-off of
+       10 ps steps, each register-block gate enable held to the ICGx1's 50 ps setup before a
+       ``clk`` edge), which fails on the design before the change in its ``rst_n`` runs and, by
+       the enable check alone, in its ``aresetn`` runs (``make reset-timing-bad``: 283 of 3,765
+       trials, 15 of them ``aresetn``); bench runs ``reset_core``, ``reset_axi`` and ``reset_transfer``; sign-off of
        the three levels on the changed RTL in run ``resets_second`` (crossings, constraints, bench
        on the netlists)

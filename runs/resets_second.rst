@@ -142,10 +142,32 @@ Run by flow/signoff.sh on the base's final database, each passed:
 The flow's extracted report reads FF hold +3.4 ps where sign-off reads +5.1 ps; the flow's figure
 is the thinner one. ``make spare-map`` regenerated doc/spare_map.rst from these databases.
 
+The reset assertion check, with a gate-enable window
+----------------------------------------------------
+
+``make reset-timing`` as run by ``make signoff`` above passed on this design, and on the design
+before the change it failed only in its ``rst_n`` runs (run ``resets_first``): in its model the
+registers behind one clock gate see the gate's edge at once, so a write that lands in part could
+not show. The bench now also fails a trial when the enable of the register block's ``TAG_OFFSET``,
+window or status gate changes less than 50 ps before a ``clk`` edge (the kit's ICGx1 needs 40 to
+55 ps of ENA setup at SS), where the gate's latch can pass a runt pulse. Run afterwards in the
+working copy on this run's synthesized netlist and on the design before the change:
+
+.. code-block:: text
+
+   reset-timing: PASS, 3765 trials in 15 runs, none failed
+   reset-timing: failed axi_tag offset 4590 ps (trial 153, 4852253 ps): the enable of u_tag_gate changed 37.9 ps before a clk edge
+   reset-timing: failed axi_window offset 4620 ps (trial 154, 4886136 ps): the enable of u_window_gate changed 7.9 ps before a clk edge
+   reset-timing: FAIL, 283 of 3765 trials failed, in seed1/core_read seed1/core_write seed1/axi_tag seed1/axi_window seed1/axi_status seed2/core_read seed2/core_write seed2/axi_tag seed2/axi_window seed2/axi_status seed3/core_read seed3/core_write seed3/axi_tag seed3/axi_window seed3/axi_status
+   pnc: the reset timing test failed on the design with direct reset crossings, as it must
+
+Of the 283 failed trials, 15 are in the ``aresetn`` runs (``axi_tag``, ``axi_window`` and
+``axi_status``, one or two in each), all by the enable check; the ``rst_n`` runs fail by their
+outcomes and by the enable check, since the core's reset also reached those gates directly.
+
 Not run, and open
 -----------------
 
 - The release run from a clean checkout (``make signoff RELEASE=1``) is run ``release_third``.
 - The ``clk`` skew at FF, 54.0 ps, is over 50 ps; the specification's bound is at SS.
-- ``make reset-timing`` fails on the design before the change only in its ``rst_n`` runs, and one
-  mutant survives (run ``resets_first``).
+- One mutant survives (run ``resets_first``).

@@ -170,6 +170,26 @@ module reset_timing_tb;
     axi_edges = 0;
   end
 
+  // Clock-gate enables of the register block against the clk edge
+  // In this model the registers behind one gate see its edge at once, so a write that lands in part
+  // cannot show at the ports. A gate's enable that changes within its setup time before a clk edge
+  // is where the gate's latch can pass a runt pulse and the registers behind it load in part, so such
+  // a change fails the trial. The kit's ICGx1 needs 40 to 55 ps of ENA setup at SS at the clock
+  // tree's slews; 50 ps is taken. The edge is the clk port's, since the model's tree has no delay.
+  localparam real GATE_SETUP = 50.0;
+  localparam int GATES = 3;
+  real gate_change [GATES] = '{-1.0e9, -1.0e9, -1.0e9};
+  always @(dut.u_regs.u_tag_gate.enable) gate_change[0] = $realtime;
+  always @(dut.u_regs.u_window_gate.enable) gate_change[1] = $realtime;
+  always @(dut.u_regs.u_status_gate.enable) gate_change[2] = $realtime;
+  always @(posedge clk) begin
+    if (checking)
+      for (int gate = 0; gate < GATES; gate++)
+        if ($realtime - gate_change[gate] < GATE_SETUP)
+          fail($sformatf("the enable of %0s changed %0.1f ps before a clk edge", gate == 0 ? "u_tag_gate" :
+                         gate == 1 ? "u_window_gate" : "u_status_gate", $realtime - gate_change[gate]));
+  end
+
   // Report a failed check, counting each trial once
   task automatic fail(input string message);
     if (failures < REPORT_LIMIT)

@@ -56,7 +56,7 @@ signoff` with `signoff run --record`; sign-off's figures are in runs/signoff.csv
 | Spare cells | at least 2% of cell area, every point within 20 um | 2.69% (106 groups, 211.7 um2), farthest point 19.9 um | `make check-final` |
 | Pins against release 1.0's | all equal | 1,098 of 1,098 | `make pins-check` |
 | Scan shift through every chain; no control output unknown after reset | 8 of 8; none | 8 of 8 at each level; none | `make scan-sim-final`, `eco1-scan`, `eco2-scan`, `make xcheck` |
-| Reset assertion across the clock domains | the interface description's "Resets" | 3,765 trials, none failed (106 fail on the design before the change) | `make reset-timing`, `make reset-timing-bad` |
+| Reset assertion across the clock domains | the interface description's "Resets" | 3,765 trials, none failed; on the design before the change 283 fail, 15 of them in the `aresetn` runs | `make reset-timing`, `make reset-timing-bad`, with the gate-enable check (runs/resets_second.rst) |
 | Revisions: spare cells, nets rerouted, router violations | none left | `pnc_eco1` 32 cells, 80 nets, 0; `pnc_eco2` 62 cells, 142 nets, 0 | `make eco1-layout`, `make eco2-layout` |
 | Revisions: setup at SS; hold at FF (macro paths estimated) | no negative slack, setup at least the base's | `pnc_eco1` +24.8, +5.1 ps; `pnc_eco2` +24.8, +4.8 ps | sign-off |
 | Revisions: routed netlist against the patched RTL; base layers, placement, tree, pins, outline | equivalent; unchanged | pass at each revision (`equiv`, `frozen`) | sign-off |
@@ -200,7 +200,7 @@ sign-off tool. Nothing else is fetched.
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make check-layout` | holds a placed database to the floorplan and scan targets |
 | `make pins-check`, `make pins-check-bad` | every signal pin's layer and rectangle on the final database against release 1.0's (flow/pins.tcl), and the same with one pin moved, which must fail |
-| `make reset-timing`, `make reset-timing-bad` | the reset assertion check: the synthesized netlist with each load of a synchronized reset on its own delay within the ports' 470 ps bound, `rst_n` or `aresetn` falling at 10 ps steps across AXI4-Lite reads and writes, each outcome checked against the interface description; and the same on a copy with the resets crossing directly (tests/cases/reset_direct.patch), which must fail |
+| `make reset-timing`, `make reset-timing-bad` | the reset assertion check: the synthesized netlist with each load of a synchronized reset on its own delay within the ports' 470 ps bound, `rst_n` or `aresetn` falling at 10 ps steps across AXI4-Lite reads and writes, each outcome checked against the interface description and each register-block gate enable against its setup time before a `clk` edge; and the same on a copy with the resets crossing directly (tests/cases/reset_direct.patch), which must fail |
 | `make scan-sim`, `make xcheck`, `make slvt` | the scan shift simulation, the four-state reset simulation and the SLVT share; `scan-sim-final`, `slvt-final` and `check-final` run on the final database |
 | `make picture`, `make picture-gds` | draws a stage database, or M2 to M7 of the GDS, as a PNG |
 
@@ -226,10 +226,10 @@ sign-off tool. Nothing else is fetched.
 Nothing stands in signoff/pending: the design passed sign-off at all three levels (run
 `resets_second`). Open, and not sign-off misses:
 
-- `make reset-timing` fails on the design before the change only in its `rst_n` runs. Its `aresetn`
-  runs pass on both designs, since the registers behind one clock gate see the gate's edge at once
-  in its model, so a write that lands in part cannot show; that half of the fault rests on reading
-  the RTL. Its cell models start every flop at zero, since the registers without reset otherwise
+- `make reset-timing` shows a write that lands in part only through its window check on the register
+  block's three gate enables (a change less than 50 ps before a `clk` edge, the kit's ICGx1 setup
+  at SS), since in its model the registers behind one gate see the gate's edge at once; its
+  `aresetn` runs fail on the design before the change by that check alone. Its cell models start every flop at zero, since the registers without reset otherwise
   carry an unknown into the synthesized response decode, so it finds unknowns only from the SRAM
   models.
 - One mutant survives the bench: `hist_pending` set instead of cleared in a core reset

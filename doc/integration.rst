@@ -91,8 +91,9 @@ function are those of release 1.0. What changes for the chip top:
 Release 1.2 at the chip top
 ---------------------------
 
-Release 1.2 is the design of run ``resets_second`` (figures below), once its release run from a
-clean checkout passes. It takes the place of release 1.1 without a change at the chip top's pins: the outline, every pin's name, layer and
+Release 1.2 (commit 7c9ec81, run ``release_third``, whose final databases and views equal those of
+run ``resets_second``, the source of the figures below) takes the place of release 1.1 without a
+change at the chip top's pins: the outline, every pin's name, layer and
 position (``make pins-check``: 1,098 of 1,098 signal pins equal to release 1.0's), both SDC files
 and the function at the ports in operation are those of release 1.1. What changes:
 

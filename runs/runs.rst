@@ -256,7 +256,17 @@ uncertainty. A dash means the stage was not reached.
      - deck passed at each level; XOR 0 of 33 layers per revision
      - 7,818.8 um2 (sign-off), 57,069 cells; 60.77 mW; 2,215 hold buffers
 
+   * - release_third
+     - 7c9ec81
+     - release 1.2: ``make signoff RELEASE=1`` from a clean checkout, SIGNOFF PASS at ``pnc``,
+       ``pnc_eco1`` and ``pnc_eco2`` (29, 30, 30 passed, ``record`` equal at each level)
+     - +24.8 ps at each level
+     - 0
+     - +16.0 ps (SS), +5.1 ps (FF); ``pnc_eco2`` +4.8 ps (FF)
+     - 0
+     - deck passed at each level; XOR 0 of 33 layers per revision
+     - equal to ``resets_second``
 Records: ``synth_first.rst``, ``place_first.rst``, ``groute_first.rst``, ``route_first.rst``,
 ``close_first.rst``, ``clean_first.rst``, ``revisions_first.rst``, ``release_first.rst``, ``recover_first.rst``,
 ``recover_second.rst``, ``release_second.rst``, ``ports_first.rst``, ``recover_third.rst``,
-``resets_first.rst``, ``resets_second.rst``.
+``resets_first.rst``, ``resets_second.rst``, ``release_third.rst``.

@@ -9,15 +9,17 @@ nine SRAMs.
 
 ![Routed pnc, M2 to M7 of the final GDS of run resets_second](runs/resets_second.png)
 
-**The design on the registered reset copies is signed off at all three levels.** Run
-`resets_second` (runs/resets_second.rst) built the base at commit 8aeb800 and both metal-only
-revisions on its final database, `pnc_eco2` with the mapping of commit 4ee2f0c, and `signoff run
---record` answered **SIGNOFF PASS** at `pnc` (28 checks passed), `pnc_eco1` (29) and `pnc_eco2`
-(29); every own check passed, and each revision's base-layer XOR shows no difference on any of the
-33 layers below M1. Each synchronized reset now reaches the other clock domain through a registered
-copy (design review R23, "RTL freeze" below). A release is the same sign-off with `--release` from
-a clean checkout, compared with this record; until one passes, release 1.1 (99ba33c) is the last
-release, and it carries the reset fault.
+**Release 1.2 is commit 7c9ec81: `pnc`, `pnc_eco1` and `pnc_eco2` are signed off.** `make signoff
+RELEASE=1` from a clean checkout with an empty build folder (run `release_third`,
+runs/release_third.rst) built the base to GDS and both metal-only revisions on its final database,
+and `signoff run --release` answered **SIGNOFF PASS** at each level (`pnc` 29 checks passed,
+`pnc_eco1` 30, `pnc_eco2` 30), its `record` check equal to the record of run
+`resets_second` at each level, every own check passed, and each revision's base-layer XOR shows no
+difference on any of the 33 layers below M1. Release 1.2 mends the reset fault of releases 1.0 and
+1.1: each synchronized reset now reaches the other clock domain through a registered copy (design
+review R23, "RTL freeze" below). Its outline, pins, constraints and function in operation are
+release 1.1's; the integration notes give what changes for the chip top. Later commits change
+only tests and documents.
 
 The kit has only a typical model of each SRAM, which the block reads at both corners with a 0.90
 early and 1.10 late derate. Every setup and hold figure in this file includes the paths that start
@@ -26,12 +28,13 @@ macro inputs at SS and FF, and hold after the macro outputs at FF. Rows that giv
 marked "(macro paths estimated)". `make sta-extracted` reports the macro paths apart (run
 `resets_second`: hold into the macro inputs +30.0 ps and after the macro outputs +90.4 ps at FF).
 
-The design's figures against the targets (run `resets_second`, commits 8aeb800 and 4ee2f0c, `make
-signoff` with `signoff run --record`; sign-off's figures are in runs/signoff.csv):
+Release 1.2's figures against the targets (run `resets_second`, commits 8aeb800 and 4ee2f0c, `make
+signoff` with `signoff run --record`, which the release run repeated within its record check;
+sign-off's figures are in runs/signoff.csv):
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off verdicts, `pnc`, `pnc_eco1`, `pnc_eco2` | SIGNOFF PASS | SIGNOFF PASS (28, 29, 29 passed; `record` not compared in a recording run) | sign-off |
+| Sign-off verdicts, `pnc`, `pnc_eco1`, `pnc_eco2` | SIGNOFF PASS | SIGNOFF PASS (28, 29, 29 passed; `record` not compared in a recording run); with `--release`, 29, 30 and 30 passed | sign-off; run `release_third` at 7c9ec81 |
 | Bench: every run on the RTL; on the synthesized and final netlists | pass | 14 of 14; 20 of 20 | sign-off (`bench`, `gatesim`) |
 | Throughput, output samples per 1,000 cycles | at least 925.0 | 925.22 | sign-off |
 | Latency beyond five symbols | at most 24 cycles | 12 cycles | sign-off |
@@ -61,7 +64,7 @@ signoff` with `signoff run --record`; sign-off's figures are in runs/signoff.csv
 | Revisions: setup at SS; hold at FF (macro paths estimated) | no negative slack, setup at least the base's | `pnc_eco1` +24.8, +5.1 ps; `pnc_eco2` +24.8, +4.8 ps | sign-off |
 | Revisions: routed netlist against the patched RTL; base layers, placement, tree, pins, outline | equivalent; unchanged | pass at each revision (`equiv`, `frozen`) | sign-off |
 | Revisions: base-layer XOR against the base | no difference | 0 on each of 33 layers, each | `make xor` |
-| CI (`make ci` through `.ci/run`, empty HOME) | 20 minutes aimed at | 12 of 12 passed in 29.1 min, at the lowest priority beside a base build, so its time says nothing of the 20 minutes aimed at | 42bb5b1 |
+| CI (`make ci` through `.ci/run`, empty HOME) | 20 minutes aimed at | 12 of 12 passed in 39.4 min, at the lowest priority beside the release run and two reset-timing runs, so its time says nothing of the 20 minutes aimed at | 7c9ec81, fresh clone |
 
 Two of the project's own checks stand in for targets that the sign-off command does not measure:
 `make check-final` (outline, utilization, keep-outs, pin sides, macro orientation, spare-cell area
@@ -71,7 +74,7 @@ check, the flow's extracted timing (`make sta-extracted`) and the hold buffer re
 (`make hold-report`).
 
 Release 1.0 was commit 0da0cbb (run `release_first`, runs/release_first.rst), and release 1.1 commit
-99ba33c (run `release_second`, runs/release_second.rst); each stays buildable from its commit: in a
+99ba33c (run `release_second`, runs/release_second.rst); each, like release 1.2, stays buildable from its commit: in a
 clean clone, `git checkout COMMIT` and `make signoff RELEASE=1` with an empty `build/` rebuild it and
 compare it with its own record. Both carry the reset fault of design review R23.
 
@@ -223,8 +226,8 @@ sign-off tool. Nothing else is fetched.
 
 ## Open items
 
-Nothing stands in signoff/pending: the design passed sign-off at all three levels (run
-`resets_second`). Open, and not sign-off misses:
+Nothing stands in signoff/pending: release 1.2 passed sign-off at all three levels (run
+`release_third`). Open, and not sign-off misses:
 
 - `make reset-timing` shows a write that lands in part only through its window check on the register
   block's three gate enables (a change less than 50 ps before a `clk` edge, the kit's ICGx1 setup

@@ -64,7 +64,7 @@ sign-off's figures are in runs/signoff.csv):
 | Revisions: setup at SS; hold at FF (macro paths estimated) | no negative slack, setup at least the base's | `pnc_eco1` +24.8, +5.1 ps; `pnc_eco2` +24.8, +4.8 ps | sign-off |
 | Revisions: routed netlist against the patched RTL; base layers, placement, tree, pins, outline | equivalent; unchanged | pass at each revision (`equiv`, `frozen`) | sign-off |
 | Revisions: base-layer XOR against the base | no difference | 0 on each of 33 layers, each | `make xor` |
-| CI (`make ci` through `.ci/run`, empty HOME) | 20 minutes aimed at | 12 of 12 passed in 39.4 min, at the lowest priority beside the release run and two reset-timing runs, so its time says nothing of the 20 minutes aimed at | 7c9ec81, fresh clone |
+| CI (`make ci` through `.ci/run`, empty HOME) | 20 minutes aimed at | 12 of 12 passed in 24.2 min on an otherwise idle machine: over the 20 minutes aimed at (at 7c9ec81, 39.4 min at the lowest priority beside the release run) | a20e12e, fresh clone |
 
 Two of the project's own checks stand in for targets that the sign-off command does not measure:
 `make check-final` (outline, utilization, keep-outs, pin sides, macro orientation, spare-cell area
